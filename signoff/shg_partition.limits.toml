@@ -1,0 +1,23 @@
+# Martigues-SHG counter partition (four copies in shg_top)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 55000                  # twice the estimate of 27,500
+
+[limits]
+ir_drop_pct = 1.0              # half of the 2% per rail, the top has the other half
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]

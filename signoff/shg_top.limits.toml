@@ -1,0 +1,52 @@
+# Martigues-SHG top level with four hardened partitions
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000                  # twice the estimate of 18,000, partitions not counted
+
+[limits]
+ir_drop_pct = 1.0              # half of the 2% per rail, each partition has the other half
+
+[routing]
+top_layer = "TopMetal1"        # TopMetal2 belongs to the chip
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk_rdo"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# event port, west edge
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# readout port, east edge
+[[timing.port]]
+name = "rdo_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained rate over uniform bins, from the workload run of the testbench
+[[goal]]
+figure = "bench_events_per_cycle"
+min = 2.0
