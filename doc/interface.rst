@@ -341,7 +341,7 @@ A frame on the stream is its carries, the header, 8,192 residual beats and eight
    * - 2
      - foreign
    * - 3
-     - unknown words (events, configuration words and markers are the known kinds)
+     - unknown words: kind 11, and configuration words with target 10 or 11, or with target 01 and a register index other than 0
 
 The counts are 48 bits wide and start again from zero after each trailer. A carry of the frame's events never leaves after that frame's header. The count of a bin in a frame is its residual plus 256 times the number of set mask bits for that bin in the carries that left since the previous frame's trailer.
 
@@ -353,7 +353,12 @@ Lane words take effect in their order on the stream: lane 0 before lane 1 of one
 - Configuration write and lookup. A table write is seen by every later event and by no earlier one, in both lanes. A quarter write is seen by every later event and by no earlier one.
 - Marker and event in one beat. An event in lane 1 behind a marker in lane 0 belongs to the next frame, and an event in lane 0 ahead of a marker in lane 1 belongs to the current frame.
 - Two markers close together. Each marker ends a frame, so a frame may be empty, in which case its residuals are all zero.
-- Configuration words and markers hold the stream. evt_ready is low for at least the cycle after such a word is taken, and from a marker until its trailer has been written into the carry queue. A frame dump holds evt_ready low for at least 164 us, because the readout moves one record per clk_rdo cycle.
+- Configuration words and markers hold the stream. After such a word is taken, at most one more beat is taken before evt_ready falls. From a marker, evt_ready stays low until the frame's last trailer record has been written into the carry queue. A dump moves 16,393 records (header, residuals and trailer) at one per clk_rdo cycle, and at most 256 of them can still wait in the queue when the trailer is written, so a frame holds evt_ready low for at least 16,137 clk_rdo cycles, about 161 us.
+
+Throughput
+----------
+
+Over bins spread uniformly over this chip's quarter, with no markers or configuration words, the block takes two events in every cycle in the steady state with BUFFER_ENTRIES of 12, and at least 1.5 events per cycle with 4.
 
 Requests on one resource
 ------------------------
@@ -381,7 +386,7 @@ Requests on one resource
    * - carries from several banks in one cycle
      - each is held in its bank and all are sent; the order among banks is free
    * - carries of several partitions
-     - all are sent; the order among partitions is free, the order within one partition is that of its writes
+     - all are sent in any order, all ahead of the frame's header
    * - a full carry queue
      - the record path waits, and with it the banks, the partition inputs and evt_ready; no record is lost
    * - board holds rdo_ready low
@@ -401,7 +406,7 @@ The two clocks run during every reset. Each reset is asserted asynchronously and
      - Effect
    * - rst_core_n
      - 16 clk_core cycles
-     - every clk_core register is cleared, including the quarter and the frame counts; the carry queue is emptied and its records are lost; after release the block clears both table copies and all 16 banks, and evt_ready stays low until that is done (at most 2,000 clk_core cycles)
+     - every clk_core register is cleared at once, including the quarter and the frame counts, except the carry queue's write pointer, which the stop and clear handshake below clears within the minimum low time; the carry queue is emptied and its records are lost; after release the block clears both table copies and all 16 banks, and evt_ready stays low until that is done (at most 2,000 clk_core cycles)
    * - rst_rdo_n
      - 16 clk_rdo cycles
      - every clk_rdo register is cleared and the carry queue is emptied, and its records are lost; the clk_core side keeps its counts and tables
@@ -409,9 +414,17 @@ The two clocks run during every reset. Each reset is asserted asynchronously and
      - both of the above
      - as a core reset
 
-While rst_core_n is low, evt_ready is low. While rst_rdo_n is low, rdo_valid is low. After rst_core_n falls, rdo_valid falls within three clk_rdo cycles, and no beat is given until both sides are out of reset. Beats given before that are whole beats of records written before the reset.
+While rst_core_n is low, evt_ready is low. While rst_rdo_n is low, rdo_valid is low. After rst_core_n falls, rdo_valid falls within four clk_rdo cycles, and no beat is given until both sides are out of reset. Beats given before that are whole beats of records written before the reset.
 
-A readout reset alone stops the core side's writes into the carry queue while it lasts, and records wait. If it comes between a header and the end of its trailer, the core side finishes reading and clearing the banks but sends no record of that frame's dump and trailer, so that the stream starts again with a tagged record. The board then sees the next frame's carries and header, and the counts of the cut frame are lost.
+The carry queue is the only logic that both clocks use. A reset of one side must not move a pointer that the other side is still sampling, and must not clear the running side's registers asynchronously, so the queue is cleared by a stop and clear handshake:
+
+- Each side is stopped while its own reset is active, or while it sees the other side's reset through a two-flop synchronizer. A stopped side neither writes nor reads the queue, and holds its queue registers cleared, synchronously in its own clock (its copy of the other side's pointer, the full flag on the core side, the packer and the output buffer on the readout side).
+- A side's own pointer is never reset asynchronously. It is cleared in its own clock while that side is stopped and sees, through a second synchronizer, that the other side is stopped too.
+- After power-up, a side takes the other side to be in reset and not yet stopped until its synchronizers have seen otherwise.
+
+Each side is therefore stopped before the other side's pointer moves, and no torn Gray value can be sampled.
+
+A readout reset alone stops the core side's writes into the carry queue while it lasts. Records in the queue are lost, and later records wait in the record path, so a long readout reset can fill it and lower evt_ready. If the core side sees the readout reset after it has written a frame's header into the queue and before it has written that frame's last trailer record, it still reads and clears every bank but discards that frame's remaining records up to and including the trailer, and clears the counts as after a trailer. The stream then starts again with a tagged record, the board sees the next frame's carries and header, and the counts of the cut frame are lost.
 
 The first evt_valid beat after a core reset is taken at the first edge where evt_ready is high. The first beat after a readout reset is a complete beat.
 

@@ -1,0 +1,611 @@
+Specification
+=============
+
+Martigues-SHG is the sinogram histogrammer of a PET acquisition chip, ported from sky130 to IHP SG13G2. It takes two 32-bit coincidence events per clk_core cycle on the west edge, maps each event to a bin of this chip's quarter of the scanner's 261,120 bins, and counts it in one of 65,536 8-bit counters held in SRAM. A counter that wraps sends a carry record to the board, and a frame marker empties the counters into the readout stream on the east edge. The board adds carries and residuals into its wide DDR counters.
+
+The design has two levels. The top level ``shg_top`` contains the event input, the mapping, the frame controller, the record arbiter and the carry queue. Four copies of one hardened partition ``shg_partition`` contain the counters. Ports, word formats and the behaviour seen at the ports are specified in the Interface chapter, which the RTL and the testbench follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 44 10 10
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells
+     - SRAMs
+   * - top
+     - ``shg_top``
+     - skid register, ring-pair tables and mapping, transport registers, frame controller, record FIFOs and arbiter, carry queue, readout
+     - 18,000
+     - 3
+   * - partition
+     - ``u_partition0`` to ``u_partition3``
+     - input FIFO, four bank controllers with coalescing buffers, carry registers, record FIFO
+     - 27,500 each
+     - 4 each
+
+The cell counts are the estimates that size the floorplan. They are replaced by the first synthesis's figures.
+
+Data flow and pipeline
+----------------------
+
+A beat taken on the event port enters a two-beat skid register at S0, where it is split at a marker or configuration word. Events then pass a pipeline of fixed length that never stalls, from S1 to S5, into the input FIFO of their partition. Each increment is merged into a coalescing buffer at S6, and the buffer drains into its counter bank by read-modify-write. Carries and, at the end of a frame, residual counts travel back through the partition's record FIFO, the top's record FIFOs and arbiter, and the carry queue to the readout port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 60 24
+
+   * - Stage
+     - Edge
+     - Work
+     - Place
+   * - S0
+     - 0
+     - beat taken into the skid register, split at a marker or configuration word, evt_ready from a flop
+     - west edge
+   * - S1
+     - 1
+     - both table copies sample the ring pair, crystal sum and difference registered
+     - west end of the spine
+   * - S2
+     - 2
+     - plane captured, angle, radial bin and reject
+     - west end of the spine
+   * - S3
+     - 3
+     - local index, partition select, ownership, reject and foreign counts
+     - west end of the spine
+   * - S4
+     - 4
+     - transport register, both lanes to all four partitions with a valid for each
+     - spine centre
+   * - S5
+     - 5
+     - partition input register
+     - partition edge
+   * - S6
+     - 6
+     - increment held in a coalescing buffer entry
+     - partition logic region
+
+Without contention an event is merged six edges after it is taken, one cycle inside the specification's limit of seven. The spare cycle is kept for one more transport register in case placement needs it.
+
+Flow control acts only at S0 and at the partition inputs. Each partition keeps an input FIFO of ``INPUT_ROWS`` rows of two increments, bypassed when empty, and raises ``room`` while its free rows cover the beats that can still arrive. evt_ready is a flop. It is loaded high only when the four registered room flags are high, the frame controller is in its run state, initialization has ended, and the skid holds no marker or configuration word and has its second entry free. When such a word is taken at edge n, evt_ready falls at edge n+1. One more beat can still be taken at edge n+1, and the second skid entry holds it.
+
+A configuration word leaves S0 alone, and the lane word behind it waits one cycle. Both table copies are then written at an edge with no lookup, and all later events see the new entry. A control-register write also waits at S0 until S1 to S3 are empty, because S3 reads the quarter index.
+
+Mapping
+-------
+
+The ring pair addresses a 256x16 table, with one copy for each lane. An entry holds a plane (0 to 84) and a valid bit. Arithmetic on the two crystals gives the angle (0 to 47) and the radial bin (0 to 63), or a reject outside the radial field. The chip owns the angles 12q to 12q+11, where q is the quarter index. Events at other angles are foreign, and are counted and dropped. The formulas, the local index of a bin and the table contents that the board loads are given in Interface, section Mapping and section Configuration registers.
+
+The two detectors are put in geometric order before the lookup. The ring pair is swapped together with the crystal pair, so both orders in which the sorter can give one line of response reach one table entry and one plane. The bank is taken from radial bits 1:0 and the partition from the local angle divided by three, so the bins of the quarter spread evenly over the 16 banks. Words 510 and 511 of each bank hold no bin.
+
+Partition
+---------
+
+Each of the four banks of a partition has a bank controller and one 512x64 single-port SRAM. A word holds eight 8-bit counters. The partition also contains the input FIFO, the carry registers and the record FIFO.
+
+Coalescing buffer
+~~~~~~~~~~~~~~~~~
+
+The bank controller holds a coalescing buffer of ``BUFFER_ENTRIES`` entries. An entry contains a valid bit, a 9-bit word address, eight 4-bit pending counts and its age.
+
+In each cycle the two increments of the FIFO head row are compared with all open entries and with each other. A hit adds one to the pending count of its counter, and a miss allocates the lowest free entry. Two increments on one word share one entry. The compare, allocate and add form a one-cycle loop, because the next row may hit the entry written in this cycle. This loop is the known timing risk of the partition, so each buffer is placed at the mouth of its channel.
+
+An increment whose pending count would pass 15 waits at the FIFO head, and its entry gets drain priority. A full buffer also holds the head. Each lane of the head row is accepted separately, and an accepted lane is marked done, so a retried row does not count it twice. The same holds when both lanes miss and only one entry is free.
+
+Drain and read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every second cycle an entry leaves the buffer and starts a read-modify-write. The drain picks the entry at the odd edge before its read, a saturated entry first and otherwise the oldest, and marks it closed. A closed entry takes no more hits, so an increment on its word in that cycle allocates a fresh entry. The closed entry leaves at the even edge with its counts frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - t-1 (odd)
+     - entry picked and closed
+   * - t (even)
+     - SRAM read
+   * - t+1 (odd)
+     - read data captured by flops at the A_DOUT pins
+   * - t+2 (even)
+     - eight sums and the overflow mask registered
+   * - t+3 (odd)
+     - SRAM write of the sums
+
+The SRAM reads only on even edges and writes only on odd edges, so a read and a write cannot meet at one edge. The drain skips an entry whose word is closed or has a write pending. A word is therefore read again only after its previous write, and no count is read stale.
+
+Carries
+~~~~~~~
+
+A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose overflow mask is not yet known. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
+
+Record path and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition sends records to the top on one 32-bit stream (rec_valid, rec_data) with credits. The top keeps a record FIFO of ``TOP_RECORD_DEPTH`` records for each partition and returns a credit (rec_credit) for each record that it pops. The partition starts with ``TOP_RECORD_DEPTH`` credits and sends only while it holds one. A registered ready across the partition edge would repeat a record when ready rises and lose one when it falls, and credits avoid both. The arbiter at the spine centre moves records from the four FIFOs into the carry queue, one per clk_core cycle. The order of carries is that of Interface, section Requests on one resource.
+
+Initialization, drain and dump
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset each bank writes zero into its 512 words, and the partition then raises init_done. The top clears the valid bits of both table copies in the same time. evt_ready stays low until all four partitions and the tables are done.
+
+On drain_req the partition empties its input FIFO, buffers, carry registers and record FIFO and lets its last read-modify-write finish. It then answers with drain_ack. The answer reflects a state reached after the request, so a stale empty level seen across the registered ports cannot answer it.
+
+On dump_req the banks, in order 0 to 3, read each word 0 to 511, send it as two residual records (counters 0 to 3, then 4 to 7) and write zero into it. The dump keeps the even-read and odd-write schedule, so one bank yields one word every two cycles. dump_done follows the last record.
+
+Frame sequence and readout
+--------------------------
+
+A frame ends at a frame marker. The frame controller then runs the following sequence:
+
+1. The marker holds every later lane word at S0 with evt_ready low, including lane 1 of the marker's own beat.
+2. The controller waits for S1 to S5 and the partition FIFOs to empty.
+3. It sends drain_req to each partition and waits for all four drain_ack pulses.
+4. It waits for the top record FIFOs and the arbiter to empty, and writes the header record into the carry queue.
+5. It dumps partitions 0 to 3 in order. A dump starts only when all records of the previous partition have reached the queue, because residuals carry no address.
+6. It writes the eight trailer records with the frame's counts, clears the counts and returns to the run state.
+
+Carries and residuals travel one ordered path, from the partition record FIFO through the top record FIFO and arbiter and the carry queue to the readout port. The drain puts all carries of the frame into the queue before any residual is requested, so no residual can leave ahead of a carry of its bin. The record formats and the order of a frame on the stream are given in Interface, section Readout stream.
+
+The carry queue is a two-port 256x32 SRAM. Port A is written in clk_core and port B is read in clk_rdo, one record per cycle. Both pointers are Gray-coded and cross through two-flop synchronizers. The packer on the readout side forms 64-bit beats of two records. A residual record is four counters with no spare bit, so the two residuals of a word always leave together in one beat, counters 0 to 3 in the lower half, and the packer waits for the second one. A null record pads a beat only beside a tagged record (carry, header or trailer).
+
+The east-edge output is a two-entry buffer. It moves on rdo_valid and rdo_ready taken straight from the pins, and fills from the packer on a registered space flag. A beat is then neither lost nor repeated when the board changes rdo_ready in any cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 24 24
+
+   * - Clock
+     - Edge
+     - func
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_core
+     - west
+     - 8.0 ns
+     - 40 ns
+     - 0.24 ns (1.2 ns in shift)
+     - 0.05 ns
+   * - clk_rdo
+     - east
+     - 10.0 ns
+     - 40 ns
+     - 0.30 ns (1.2 ns in shift)
+     - 0.05 ns
+
+The setup uncertainty is 3% of each period. The two clocks are asynchronous, and only the carry queue joins them. Its pointers and the signals of its reset handshake cross through the wrapper ``shg_sync``, and its data is read only behind the pointers.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer (``shg_reset_sync``) in its domain. Both clocks run during every reset. The partitions get the core reset from the top, already released in step with clk_core. The minimum lengths and what the board sees after each reset are given in Interface, section Resets.
+
+The carry queue is the one place where a reset of one domain meets logic still running in the other. Its pointers are therefore not moved by an asynchronous reset, and the running side's queue registers are never cleared asynchronously. The stop and clear handshake of Interface, section Resets, works on four crossing signals, each through a two-flop ``shg_sync``: each side's reset state and each side's stopped state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Definition
+   * - R_C, R_R
+     - the core and readout resets after their own reset synchronizers
+   * - S_C
+     - core side stopped: R_C, or R_R seen through a synchronizer in clk_core
+   * - S_R
+     - readout side stopped: R_R, or R_C seen through a synchronizer in clk_rdo
+   * - write pointer clear
+     - S_C and S_R seen in clk_core
+   * - read pointer clear
+     - S_R and S_C seen in clk_rdo
+
+A synchronizer of the other side's reset starts at 1 after its own reset, and one of the other side's stopped state starts at 0, so a side never clears its pointer until it has seen the other side stopped. While stopped, the readout side lowers rdo_valid at its next edge and empties the output buffer and the packer, and the core side writes nothing into the queue, so records wait in the record FIFOs.
+
+A readout reset alone loses the records in the queue, and the records of a dump cannot be decoded once their header is lost. When the core side sees a readout reset after it has written a frame's header and before it has written that frame's last trailer record, it still reads and clears all banks but discards the records of the frame up to and including the trailer, and clears the frame's counts as after a trailer. The stream then starts again with a tagged record, and the board sees the next frame's carries and header.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_core 8.0 ns, clk_rdo 10.0 ns
+   * - shift
+     - 1
+     - 1
+     - both at 40 ns
+
+Every flop is a scan flop. Clock gates are instances of ``shg_clock_gate``, whose test enable opens them while test_mode is high. test_mode also holds both asynchronous resets inactive during shift, and keeps the reset synchronizers out of reset. The 28 chains and their numbering are given in Interface, section Top-level ports. Each chain stays inside one clock domain, the chains of one domain are balanced, and none is longer than about 1,000 flops. Each partition has six chains, brought to top ports. The RTL drives the scan outputs low, and the layout flow stitches the chains by location after the first global placement. No chain ends on the first stage of a synchronizer, because that stage must drive only the second stage.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 18 10 14
+
+   * - Use
+     - IHP macro
+     - Count
+     - Size (um)
+     - mm2
+     - Read, slow
+   * - counter bank
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 16
+     - 784.48 x 191.34
+     - 0.150
+     - 6.42 ns
+   * - ring-pair table
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 2
+     - 236.80 x 118.78
+     - 0.028
+     - 4.99 ns
+   * - carry queue
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - 702.83 x 136.97
+     - 0.096
+     - 5.25 ns
+
+The read times are those of the kit's Liberty at the slow corner with the smallest clock slew and load. A_DLY and B_DLY are tied high, the BIST inputs are tied off and the bit masks are all ones. The supply pins VDD!, VDDARRAY! and VSS! need separate global connections. All SRAMs, the three in the spine included, are crossed by horizontal Metal5 straps. At the slow corner the 512x64 needs about 1.05 ns of hold on A_DIN and 0.87 ns on A_ADDR, so each bank input gets a delay cell in its channel.
+
+The parts that differ between the kits are the wrappers below, with one file for each kit. Every other file is shared by both kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Wrapper
+     - IHP SG13G2
+     - sky130 reference
+   * - ``shg_bank_ram``
+     - one RM_IHPSG13_1P_512x64_c2_bm_bist
+     - two sky130_sram_2kbyte_1rw1r_32x512_8, 32 bits each
+   * - ``shg_table_ram``
+     - one RM_IHPSG13_1P_256x16_c2_bm_bist
+     - one sky130_sram_1kbyte_1rw1r_32x256_8, 16 bits used
+   * - ``shg_queue_ram``
+     - one RM_IHPSG13_2P_256x32_c2_bm_bist
+     - one sky130_sram_1kbyte_1rw1r_32x256_8, written on port 0 and read on port 1
+   * - ``shg_clock_gate``
+     - sg13g2_slgcp_1
+     - sky130_fd_sc_hd__sdlclkp_1
+   * - ``shg_sync``
+     - two flops
+     - two flops
+
+The sky130 wrappers keep the ports and the read latency of the IHP ones. The sky130 macros give read data after the falling edge, which still meets the capture flop at the next rising edge. They have a typical Liberty only, so the timing figures of the sky130 reference are estimates. The sky130 build is synthesized only.
+
+Floorplan
+---------
+
+::
+
+    west                                                          east
+    +----------+----------------+----+----------------+----------+
+    | NW banks | NW logic       | ch | NE logic       | NE banks |
+    | (column) | ports on south |    | ports on south | (column) |
+    +----------+----------------+----+----------------+----------+
+    | event pins, tables, mapping  transport, arbiter  queue, rdo |
+    +----------+----------------+----+----------------+----------+
+    | SW banks | ports on north |    | ports on north | SE banks |
+    | (column) | SW logic       | ch | SE logic       | (column) |
+    +----------+----------------+----+----------------+----------+
+
+The first die outline is about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. It is fixed at RTL freeze from the measured utilization.
+
+Partitions
+~~~~~~~~~~
+
+A partition is about 1570 x 930 um. Its outer side is a column of the four SRAM strips. From north to south in the NW copy, the column holds M0 with pins down, channel A, M1 with pins up, M2 with pins down, channel B and M3 with pins up. In that copy the strips with pins down are placed R0 and those with pins up MX. Each channel is about 82 um high and holds the read-modify-write datapaths of the two banks that face it, against their pins. The capture flops are spread along the pin edge, each at its A_DOUT pin with nothing in front of it, and the halo on a pin edge is only a few microns.
+
+The logic region, about 740 x 930 um, faces the die centre. It holds the input FIFO, the four coalescing buffers near their channel mouths and the record path. The partition ports lie on the edge toward the spine. The SRAMs block Metal1 to Metal4, so no signal crosses a strip from north to south, and a bank reaches the logic region only through the mouth of its channel. The strips are not turned by 90 degrees, because their supply pins run upright on Metal4 and must meet horizontal Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Copy
+     - Orientation
+     - Position
+   * - NW
+     - R0
+     - north of the spine, bank column on the west edge
+   * - NE
+     - MY
+     - north of the spine, bank column on the east edge
+   * - SW
+     - MX
+     - south of the spine, bank column on the west edge
+   * - SE
+     - R180
+     - south of the spine, bank column on the east edge
+
+The plain channel between NW and NE, and between SW and SE, is at most 25 um wide.
+
+Spine and pins
+~~~~~~~~~~~~~~
+
+The spine is about 3160 x 240 um. Its west end holds the event pins, both tables and the mapping (S0 to S3). Its centre holds the transport registers (S4) and the record arbiter, and its east end holds the carry queue and the readout logic. clk_core, rst_core_n and the scan pins are on the west edge beside the event pins. clk_rdo and rst_rdo_n are on the east edge beside the readout pins. The top's pins lie within the height of the spine.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layer
+     - Use
+   * - Metal1 to Metal5
+     - partition signals, Metal1 rails
+   * - Metal5
+     - horizontal straps of the partition grid, crossing every SRAM
+   * - TopMetal1
+     - vertical straps (the partition's supply pins and the top's grid), top signals
+   * - TopMetal2
+     - the chip's, nothing of the block is drawn on it
+
+The partition grid is made of horizontal Metal5 straps and vertical TopMetal1 straps, which are its supply pins. Metal1 rails join TopMetal1 through stacked vias. The top's TopMetal1 straps run at one pitch P across the die, VDD and VSS alternating at P/2, and the chip feeds them from TopMetal2.
+
+The four copies are mirrored, so their straps must land on the top's straps of the same net. The grid keeps these rules:
+
+- In a partition the VDD straps are symmetric about its vertical centre line, and so are the VSS straps, each at pitch P and offset from each other by P/2.
+- The partition width less twice the offset of its first strap is a whole number of P.
+- The offset between the NW and NE origins is a whole number of P.
+- The partition width and P are whole numbers of the 0.48 um track pitch.
+
+Every mirrored copy then lands on the top's straps of the same net, with its pins on track.
+
+Sizes and margins
+-----------------
+
+Figures that rest on estimates are replaced by those of the first synthesis and the first layout. A figure that the RTL or the layout has not given yet is marked "to be measured".
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - partition cells
+     - 27,500 x 17 um2
+     - 0.468 mm2
+   * - partition rows at 62%
+     - 0.468 / 0.62
+     - 0.754 mm2
+   * - partition SRAMs
+     - 4 x 0.150 mm2
+     - 0.600 mm2
+   * - partition outline
+     - 1570 x 930 um
+     - 1.460 mm2
+   * - partition utilization in that outline
+     - 0.468 / (1.460 - 0.600)
+     - 54%
+   * - top cells
+     - 18,000 x 17 um2
+     - 0.306 mm2
+   * - top rows at 64%
+     - 0.306 / 0.64
+     - 0.478 mm2
+   * - top SRAMs
+     - 2 x 0.028 + 0.096 mm2
+     - 0.152 mm2
+   * - spine outline
+     - 3160 x 240 um
+     - 0.758 mm2
+   * - spine utilization in that outline
+     - 0.306 / (0.758 - 0.152)
+     - 51%
+   * - all SRAMs
+     - 16 x 0.150 + 2 x 0.028 + 0.096 mm2
+     - 2.55 mm2
+   * - die width
+     - 2 x 1570 + 25 um, with edge margin
+     - 3180 um
+   * - die height
+     - 2 x 930 + 240 um, with edge margin
+     - 2120 um
+   * - die
+     - 3180 x 2120 um
+     - 6.74 mm2, inside 7 mm2
+
+The column of four strips and two channels is 4 x 191.34 + 2 x 82 = 929 um high, which sets the partition height. The first outline holds the estimated cells at about 54% and 51%, against the targets of 62% in the partitions and 64% in the top. Scan, the clock tree and repair add cell area, so the outline is sized from the first synthesis's cell area and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Estimate
+     - Cell ceiling
+     - First synthesis
+   * - partition cells
+     - 27,500
+     - 55,000
+     - to be measured
+   * - top cells, partitions not counted
+     - 18,000
+     - 36,000
+     - to be measured
+   * - partition cell area
+     - 0.468 mm2
+     -
+     - to be measured
+   * - top cell area
+     - 0.306 mm2
+     -
+     - to be measured
+
+The ceilings in the limits are twice the estimates. The 19 IHP macros cover 2.55 mm2. The sky130 reference uses 32 macros of 683.1 x 416.54 um and 3 of 479.78 x 397.5 um, or 32 x 0.285 + 3 x 0.191 = 9.68 mm2.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Port
+     - Arithmetic
+     - Budget
+   * - event port, west
+     - 8.0 - 5.2 - 0.24 = 2.56 ns
+     - pin to S0 flop, and evt_ready flop to pin
+   * - readout port, east
+     - 10.0 - 4.5 - 0.30 = 5.2 ns
+     - each way
+
+The 5.2 ns at the event port is the 65% of the cycle that the sorter's merge tree takes. The budgets count from the mean clock arrival at the top's registers, as the limits define them. The chip balances its clock to that mean, so the block publishes its insertion delay in the integration notes. The S0 flops and the evt_ready flop are placed at the west pins and kept within the skew bound of the sign-off clock check around the mean.
+
+SRAM reads
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Read
+     - Arithmetic
+     - Margin
+   * - counter bank
+     - 8.0 - (6.50 x 1.05 + 0.24 + 0.22) = 8.0 - 7.28
+     - 0.72 ns
+   * - ring-pair table
+     - 8.0 - (4.99 x 1.05 + 0.24 + 0.22) = 8.0 - 5.70
+     - 2.30 ns
+   * - carry queue, port B
+     - 10.0 - (5.25 x 1.05 + 0.30 + 0.22) = 10.0 - 6.03
+     - 3.97 ns
+
+The bank read is 6.42 ns in the Liberty at the smallest clock slew and load, and about 6.50 ns at the clock slew and output load of a placed design. The factor 1.05 is the 5% late derate, 0.24 ns and 0.30 ns are the setup uncertainties, and 0.22 ns is the setup of the scan flop. The margin left to the bank's capture flop is about 0.7 ns for the wire from A_DOUT and the clock skew between the macro and the flop, which is why the capture flops sit at their pins with nothing in front. The 6.50 ns and 0.22 ns are estimates until the layout's timing replaces them.
+
+Latency
+~~~~~~~
+
+S0 at edge 0 to S6 at edge 6 gives 6 - 0 = 6 cycles from acceptance to merge, against the limit of 7, which leaves 1 cycle for a second transport register.
+
+Round trips
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 12 20
+
+   * - Loop
+     - Arithmetic
+     - Estimate
+     - RTL
+   * - room
+     - room register 1 + spine register 1 + evt_ready flop 1 + skid 2 + S0 to S5 6
+     - 11 beats
+     - to be measured
+   * - credit
+     - partition output flop 1 + top FIFO write 1 + pop 1 + credit flop 1 + partition input register 1 + credit counter 1
+     - 6 cycles
+     - to be measured
+
+A beat gives at most one row to a partition, so room is high while at least 11 rows are free. An ``INPUT_ROWS`` of 16 leaves five rows that can fill during a stall of the FIFO head before room falls. A ``TOP_RECORD_DEPTH`` of 8 covers the credit round trip, so a partition can send one record per cycle.
+
+Bank load and dump time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Uniform traffic at two events per cycle brings 2 / 16 = 0.125 events per cycle to a bank. A bank drains one word in two cycles, or 0.5 words per cycle, so without any merge the drain runs at a quarter of its capacity. The buffer entries serve bursts to one bank and hot words, where merges do the work.
+
+A dump reads 4 x 512 words per partition at one word every two cycles, or 4,096 clk_core cycles (32.8 us), and 131 us for all four partitions. The readout moves one record per clk_rdo cycle, so the 16,384 residual records of a frame take 16,384 x 10 ns = 163.84 us, about 164 us, on the stream. The readout, not the banks, sets the dump time. evt_ready rises again once the trailer has been written into the carry queue. Up to 256 records can still wait in the queue then, so the event port is held for at least (16,384 + 9 - 256) x 10 ns = 161.4 us, counting the header and the eight trailer records.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+For a core reset, the readout side is stopped within 3 clk_rdo cycles (two synchronizer stages and the edge that acts), and clears its read pointer at the same time, because S_C is high from the start. The core side clears its write pointer once it sees S_R, 3 clk_core cycles later. That is 30 + 24 = 54 ns, or 7 clk_core cycles, inside the minimum of 16. For a readout reset the order is mirrored: 24 + 30 = 54 ns, or 5.4 clk_rdo cycles, inside the minimum of 16. After a core reset the bank clear takes 512 writes per bank, at most 1,024 cycles on the read-modify-write schedule, inside the bound of Interface, section Resets.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2% static drop per rail. The drops of the two levels add, so the limit is shared out as 1.0% in the partition, counted from its TopMetal1 pins, and 1.0% in the top, counted from the chip's TopMetal2 feed points.
+
+Trailer counts
+~~~~~~~~~~~~~~
+
+At two events per 8 ns the block takes 2.5 x 10^8 events per second. A 32-bit count would wrap after 2^32 / (2.5 x 10^8) = 17.2 s, within one long frame. The trailer counts are 48 bits wide and wrap only after 2^48 / (2.5 x 10^8) = 1.13 x 10^6 s, about 13 days.
+
+Parameters
+----------
+
+The sizing parameters are package parameters in ``shg_pkg`` and are never overridden at an instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Parameter
+     - Value
+     - Accepted
+     - Rule
+   * - ``BUFFER_ENTRIES``
+     - 12
+     - 4 to 14
+     - set after the first synthesis to bring the partition nearest 27,500 cells
+   * - ``INPUT_ROWS``
+     - 16
+     - above the room round trip
+     - rows of two increments in the partition input FIFO
+   * - ``TOP_RECORD_DEPTH``
+     - 8
+     - at least the credit round trip
+     - records in each top record FIFO, and the credits of each partition
+
+The throughput goal is 2.0 events per cycle over uniformly spread bins at 12 entries, and 1.5 events per cycle at 4.
+
+Verification
+------------
+
+The top-level testbench is written from the specification, not from the RTL, by an engineer other than the author of the RTL. Two Murphi models, run by ``make model``, check ownership, data, order and deadlock. The model of the bank pipeline follows the drain schedule above cycle by cycle, with the buffer, the closed entries and the carry registers. The model of the frame ordering follows the marker, drain, header, dump and trailer sequence through the record path and the carry queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - workload
+     - sustained uniform bins of this chip's quarter, prints the figure events_per_cycle and gives the activity for power
+   * - hot
+     - hot counters at two events per cycle, carries in several banks and partitions at once, full buffers
+   * - markers
+     - frame markers in mid-burst in each lane, two markers close together, dumps and trailers
+   * - config
+     - table and control writes in each lane position, in the same beat as events and between back-to-back beats
+   * - words
+     - word kinds and unknown words, both detector orders of each line of response, trailer counts
+   * - backpressure
+     - rdo_ready toggling every cycle and at random
+   * - phases
+     - dumps at several phases of clk_rdo against clk_core, decoded by position
+   * - reset_core, reset_rdo, reset_both
+     - each reset alone and both in mid-traffic, at the minimum length, at random phases and from a random start state, with an access in the first cycle after release
