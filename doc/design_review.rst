@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, each time by engineers who had no part in it and had only the requirements and the plan. Each row gives a failing case that a review showed, its severity, the fix taken in this design or the reason for none, and the runs or checks that cover it, where the runs are those of the Specification, section Verification.
+The plan was reviewed before design work, and its later changes again, each time by engineers who had no part in it and had only the requirements and the plan. Each row gives a failing case that a review showed, its severity, the fix taken in this design or the reason for none, and the runs or checks that cover it, where the runs are those of the Specification, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,19 @@ The plan was reviewed twice, each time by engineers who had no part in it and ha
      - serious
      - Accepted. The mapping swaps the ring pair together with the crystal pair (Interface, section Mapping).
      - words (each line of response in both detector orders)
+   * - S5. In the stop and clear handshake as first written, the synchronizer of the other side's stopped state was held at 0 during its own side's reset, so a side alone in reset never saw the other side stopped in time and kept its old pointer, and the readout then sent stale records.
+     - serious
+     - Accepted. That synchronizer has no reset and samples during its own side's reset, and the stopped state is registered before it crosses. Both resets are asserted together at power-up.
+     - reset_core, reset_rdo (from unequal pointers, checking that the first record after release is new), reset_both
+   * - S6. A dump reads a word every two cycles, faster than the readout takes records, so once the carry queue and the credits run out the next dump read has nowhere to put its two residuals after the word has been cleared.
+     - serious
+     - Accepted. A dump read starts only when the record FIFO has free slots for its two records and for those of every earlier dump read still in flight (Interface, section Partition ports).
+     - model of the bank pipeline, workload and phases (every frame's dump fills the carry queue), backpressure
+   * - S7. The carry rule counted earlier read-modify-writes whose overflow mask was not yet known, which misses a carry whose mask is known but is not yet in a register.
+     - minor
+     - Accepted. The rule counts the earlier read-modify-writes whose carry is not yet in a carry register.
+     - model of the bank pipeline, backpressure
+   * - S8. The stopped state was an OR of the side's own reset and the other's synchronized reset, fed straight into a synchronizer, and the handshake times were understated.
+     - minor
+     - Accepted. The stopped state is registered in its own clock before it crosses, and the handshake takes at most 72 ns for either reset (Specification, section Sizes and margins).
+     - sign-off crossings check, reset_both

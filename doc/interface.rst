@@ -419,8 +419,9 @@ While rst_core_n is low, evt_ready is low. While rst_rdo_n is low, rdo_valid is 
 The carry queue is the only logic that both clocks use. A reset of one side must not move a pointer that the other side is still sampling, and must not clear the running side's registers asynchronously, so the queue is cleared by a stop and clear handshake:
 
 - Each side is stopped while its own reset is active, or while it sees the other side's reset through a two-flop synchronizer. A stopped side neither writes nor reads the queue, and holds its queue registers cleared, synchronously in its own clock (its copy of the other side's pointer, the full flag on the core side, the packer and the output buffer on the readout side).
-- A side's own pointer is never reset asynchronously. It is cleared in its own clock while that side is stopped and sees, through a second synchronizer, that the other side is stopped too.
-- After power-up, a side takes the other side to be in reset and not yet stopped until its synchronizers have seen otherwise.
+- A side's own pointer is never reset asynchronously. It is cleared in its own clock while that side is stopped and sees, through a second synchronizer, that the other side is stopped too. Each side's stopped state is registered in its own clock before it crosses, and the synchronizer that receives it has no reset, so it keeps sampling while its own side is in reset.
+- The synchronizer of the other side's reset is set by its own side's reset, so a side takes the other to be in reset until it has seen otherwise.
+- Both resets must be asserted together at power-up.
 
 Each side is therefore stopped before the other side's pointer moves, and no torn Gray value can be sampled.
 
@@ -510,7 +511,7 @@ Each partition instance u_partition0 to u_partition3 of shg_partition has these 
      - 1
      - all four banks cleared after reset
 
-A partition sends a record only while it holds a credit. It starts with TOP_RECORD_DEPTH credits after reset, spends one for each record and regains one for each rec_credit pulse. The top sets the partition field of each carry. During a dump the partition sends only residual records, bank 0 to 3 and word 0 to 511, counters 0 to 3 then 4 to 7 of each word, and writes zero into each word that it has read.
+A partition sends a record only while it holds a credit. It starts with TOP_RECORD_DEPTH credits after reset, spends one for each record and regains one for each rec_credit pulse. The top sets the partition field of each carry. During a dump the partition sends only residual records, bank 0 to 3 and word 0 to 511, counters 0 to 3 then 4 to 7 of each word, and writes zero into each word that it has read. A dump read starts only when the partition's record FIFO has free slots for its two records and for the two records of every earlier dump read that are not yet in the FIFO, so a blocked record path stops the dump and no residual is lost.
 
 Package parameters
 ------------------

@@ -123,7 +123,7 @@ The SRAM reads only on even edges and writes only on odd edges, so a read and a 
 Carries
 ~~~~~~~
 
-A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose overflow mask is not yet known. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
+A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose carry is not yet in a carry register. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
 
 Record path and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +209,7 @@ The carry queue is the one place where a reset of one domain meets logic still r
    * - read pointer clear
      - S_R and S_C seen in clk_rdo
 
-A synchronizer of the other side's reset starts at 1 after its own reset, and one of the other side's stopped state starts at 0, so a side never clears its pointer until it has seen the other side stopped. While stopped, the readout side lowers rdo_valid at its next edge and empties the output buffer and the packer, and the core side writes nothing into the queue, so records wait in the record FIFOs.
+S_C and S_R are registered in their own clocks before they cross, so no logic stands in front of a synchronizer. A synchronizer of the other side's reset is set to 1 by its own side's reset. A synchronizer of the other side's stopped state has no reset, because it must keep sampling while its own side is in reset, so a side clears its pointer only once it has seen the other side stopped, and always before its own stop ends. While stopped, the readout side lowers rdo_valid at its next edge and empties the output buffer and the packer, and the core side writes nothing into the queue, so records wait in the record FIFOs.
 
 A readout reset alone loses the records in the queue, and the records of a dump cannot be decoded once their header is lost. When the core side sees a readout reset after it has written a frame's header and before it has written that frame's last trailer record, it still reads and clears all banks but discards the records of the frame up to and including the trailer, and clears the frame's counts as after a trailer. The stream then starts again with a tagged record, and the board sees the next frame's carries and header.
 
@@ -542,7 +542,7 @@ A dump reads 4 x 512 words per partition at one word every two cycles, or 4,096 
 Reset handshake
 ~~~~~~~~~~~~~~~
 
-For a core reset, the readout side is stopped within 3 clk_rdo cycles (two synchronizer stages and the edge that acts), and clears its read pointer at the same time, because S_C is high from the start. The core side clears its write pointer once it sees S_R, 3 clk_core cycles later. That is 30 + 24 = 54 ns, or 7 clk_core cycles, inside the minimum of 16. For a readout reset the order is mirrored: 24 + 30 = 54 ns, or 5.4 clk_rdo cycles, inside the minimum of 16. After a core reset the bank clear takes 512 writes per bank, at most 1,024 cycles on the read-modify-write schedule, inside the bound of Interface, section Resets.
+For a core reset, S_C is registered at the next clk_core edge (8 ns), crosses in at most three clk_rdo edges (30 ns, two stages and the edge that acts), S_R is registered at the next clk_rdo edge (10 ns), and its synchronizer in clk_core takes at most three clk_core edges (24 ns), so the write pointer is cleared at most 8 + 30 + 10 + 24 = 72 ns, or 9 clk_core cycles, after the reset reaches R_C. The read pointer is cleared earlier, once S_R is high and S_C is seen. For a readout reset the order is mirrored, 10 + 24 + 8 + 30 = 72 ns, or 7.2 clk_rdo cycles. Both fit inside the minimum of 16 cycles, and each side stays stopped at least two cycles of its own clock after its own reset ends, which the clear precedes. After a core reset the bank clear takes 512 writes per bank, at most 1,024 cycles on the read-modify-write schedule, inside the bound of Interface, section Resets.
 
 Static IR drop
 ~~~~~~~~~~~~~~
