@@ -1,0 +1,46 @@
+include = "signoff/shg_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/shg_top/synth/synth.v"
+def = "build/shg_top/final/shg_top.def"
+gds = "build/shg_top/final/shg_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "shg_partition"
+lef = "build/shg_partition/views/shg_partition.lef"
+gds = "build/shg_partition/final/shg_partition.gds"
+lib = { slow = "build/shg_partition/views/shg_partition_slow.lib", typical = "build/shg_partition/views/shg_partition_typ.lib", fast = "build/shg_partition/views/shg_partition_fast.lib" }
+report = "build/signoff/shg_partition/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shg_top.shift.sdc"]
+
+# scan and control pins beside the event port, budgets of the specification, section Sizes and margins
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow"
