@@ -64,15 +64,15 @@
       "tb/shg_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/mapping.txt"
+    ],
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=hot +seed=2",
-      "+test=words +seed=3",
-      "+test=resets +seed=4",
-      "+test=reset_sweep +seed=5"
+      "+test=resets +seed=2",
+      "+test=reset_sweep +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,15 +53,16 @@
       "tb/shg_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=hot +seed=2",
-      "+test=words +seed=3",
-      "+test=resets +seed=4",
-      "+test=reset_sweep +seed=5"
+      "+test=resets +seed=2",
+      "+test=reset_sweep +seed=3"
+    ],
+    "data": [
+      "tests/cases/mapping.txt"
     ]
   },
   "spec": "doc/specification.rst",

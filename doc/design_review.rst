@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and its later changes again, each time by engineers who had no part in it and had only the requirements and the plan. Each row gives a failing case that a review showed, its severity, the fix taken in this design or the reason for none, and the runs or checks that cover it, where the runs are those of the Specification, section Verification.
+The plan was reviewed before design work, and its later changes again, each time by engineers who had no part in it and had only the requirements and the plan. Each row gives a failing case that a review showed, its severity, the fix taken in this design or the reason for none, and the runs or checks that cover it, where the runs are those of the top-level testbench (workload, resets and reset_sweep).
 
 .. list-table::
    :header-rows: 1
@@ -14,27 +14,27 @@ The plan was reviewed before design work, and its later changes again, each time
    * - R1. A beat holds a table write in one lane and an event in the other. That needs a write and a lookup of one single-port table copy at one edge, and the stall-free S1 leaves no free edge, so one lane maps with the old entry or the two copies disagree from then on.
      - serious
      - Accepted. A configuration word leaves S0 alone and the lane word behind it waits one cycle, so both copies are written at an edge with no lookup. A control-register write waits at S0 until S1 to S3 are empty.
-     - config
+     - run workload
    * - R2. The FIFO head hits an entry in the cycle that the drain takes it, and the increment goes into an entry that has just left with the old counts. With two events per cycle on one counter, a quarter of the hot bin is lost.
      - serious
      - Accepted. The drain picks and closes its entry at the odd edge before the read. A closed entry takes no hits, and an increment on its word allocates a fresh entry.
-     - model of the bank pipeline, hot (one counter at two events per cycle, checked by carries and residual)
+     - model of the bank pipeline, run resets (hot frame) (one counter at two events per cycle, checked by carries and residual)
    * - R3. The east-edge output advanced on a registered copy of rdo_ready, and the partition record port had registered inputs. Both repeat a record when ready rises and lose one when it falls, and a lost carry is 256 counts.
      - serious
      - Accepted. The east-edge output is a two-entry buffer that moves on rdo_valid and rdo_ready from the pins. The partition record port uses credits against a record FIFO for each partition in the top.
-     - backpressure, hot (hot bins in several partitions at once)
+     - run resets (readout held low and toggling), run resets (hot frame) (hot bins in several partitions at once)
    * - R4. Every 32-bit value is a legal residual record, so a null pad inside a dump shifts every later bin by four counters. Lone records are common, because the queue is written every 8 ns and read every 10 ns.
      - serious
      - Accepted. The two residuals of a word always leave together in one beat, and the packer waits for the second. A null pads a beat only beside a tagged record.
-     - phases
+     - run resets (clk_rdo at 9.994 ns, so dumps drift through every phase)
    * - R5. With evt_ready loaded only from the run state, a marker taken at edge 0 lets beats in at edges 1 and 2. The lane word held behind the marker and those two beats exceed the two-beat skid.
      - serious
      - Accepted. The next state of evt_ready includes the S0 hold decode and the state of the skid, so it falls at the edge after a marker or configuration word. The room threshold counts the skid.
-     - markers (a marker in lane 0 and an event in lane 1 in continuous traffic, two markers close together)
+     - run workload and run resets (a marker in lane 0 and an event in lane 1 in continuous traffic, two markers close together)
    * - R6. A core reset alone drops the write pointer of the carry queue to zero in one step while the readout domain samples it, and the reset reaches that domain a cycle later through another synchronizer. The reader can see a torn pointer, send a stale carry again and raise rdo_valid while the writing side is in reset.
      - serious
      - Accepted. The fix first chosen reset the queue control of both sides asynchronously, which S3 showed to be unsafe. The queue is now cleared by the stop and clear handshake (Interface, section Resets, and Specification, section Resets), and no pointer moves asynchronously.
-     - reset_core, reset_rdo, reset_both (at random phases, checking that no record is repeated and that rdo_valid follows Interface, section Resets), sign-off crossings check
+     - run resets and run reset_sweep (at random phases, checking that no record is repeated and that rdo_valid follows Interface, section Resets), sign-off crossings check
    * - R7. Counting the full insertion delay of the evt_ready flop (about 2.3 to 2.8 ns with a tree balanced to the partitions) against the 2.56 ns output budget leaves no margin.
      - serious
      - Not accepted as stated. The port budgets count from the mean clock arrival at the top's registers, and the chip balances its clock to that mean. The case still gave three rules. The S0 and evt_ready flops sit within the skew bound of the mean, the integration notes publish the insertion delay, and the partition insertion delay is a budget that the top's tree balances.
@@ -42,31 +42,31 @@ The plan was reviewed before design work, and its later changes again, each time
    * - R8. One lane of the head row is counted while the other waits, and the retried row counts it again. Two misses with one free entry fail the same way.
      - minor
      - Accepted. Each lane of the head row is accepted on its own and marked done.
-     - model of the bank pipeline, hot (full buffers)
+     - model of the bank pipeline, run resets (hot frame) (full buffers)
    * - R9. All banks read on even edges, so four carries can appear at one edge.
      - minor
      - Accepted. Each bank holds its carries in its registers until the record FIFO takes them.
-     - hot
+     - run resets (hot frame)
    * - R10. An empty level seen across registered ports can predate the last event entering a buffer, so the drain can be taken as done too early.
      - minor
      - Accepted. The drain is a request with an acknowledgement given after it.
-     - model of the frame ordering, markers
+     - model of the frame ordering, run workload and run resets
    * - R11. Residuals carry no address, so a dump or trailer that overtakes records of the partition before it shifts bins.
      - minor
      - Accepted. The dump of partition p+1 and the trailer wait until all records of partition p have reached the queue.
-     - model of the frame ordering, markers, phases
+     - model of the frame ordering, run workload and run resets, run resets (clk_rdo at 9.994 ns, so dumps drift through every phase)
    * - R12. The read port moves one record per clk_rdo cycle, so a dump holds evt_ready low for a long time that the plan did not state.
      - minor
      - Accepted. The Specification, section Sizes and margins, derives the dead time.
-     - markers
+     - run workload and run resets
    * - R13. Table entries hold random planes after power-up until they are written.
      - minor
      - Accepted. Initialization clears every valid bit, and a plane above 84 is rejected.
-     - reset_core (random start state), config
+     - run resets (random start state), run workload
    * - R14. A 32-bit trailer count wraps in about 17 s at two events per cycle.
      - minor
      - Accepted. The trailer counts are 48 bits wide.
-     - words (counts of every trailer). The wrap is not reached in simulation.
+     - run workload (counts of every trailer). The wrap is not reached in simulation.
    * - R15. The bank read leaves about 0.7 ns, not 1.0 ns, at a real clock slew and load with the setup of the scan flop.
      - minor
      - Accepted. The capture flops sit at their A_DOUT pins with nothing in front.
@@ -90,32 +90,32 @@ The plan was reviewed before design work, and its later changes again, each time
    * - S1. A second carry from one bank overwrites the first while the record path is blocked, because a read-modify-write started before the bank stopped can still wrap.
      - serious
      - Accepted. Each bank has two carry registers, and an entry is picked only when the free registers outnumber the earlier read-modify-writes that may still wrap.
-     - model of the bank pipeline, hot, backpressure
+     - model of the bank pipeline, run resets (hot frame), run resets (readout held low and toggling)
    * - S2. A readout reset during a dump leaves residuals that the board would decode as tagged records once the stream starts again.
      - serious
      - Accepted. The core side finishes the dump, clearing all banks, and discards the records of the frame through the trailer, so the stream starts again with a tagged record.
-     - reset_rdo (reset inside a dump)
+     - run resets (reset inside a dump)
    * - S3. Each reset asynchronously changes logic that is still running in the other clock domain, where a flop can go metastable or sample a torn pointer.
      - serious
      - Accepted. The stop and clear handshake (Interface, section Resets, and Specification, section Resets) makes each side clear its own pointer in its own clock once the other side has stopped reading it.
-     - reset_core, reset_rdo, reset_both (at the minimum length and in each cycle of a transfer between the clocks), sign-off crossings check
+     - run resets and run reset_sweep (at the minimum length and in each cycle of a transfer between the clocks), sign-off crossings check
    * - S4. The ring pair was not put in geometric order with the crystal pair, so one line of response could fall in two planes depending on the order of its detectors.
      - serious
      - Accepted. The mapping swaps the ring pair together with the crystal pair (Interface, section Mapping).
-     - words (each line of response in both detector orders)
+     - run workload (each line of response in both detector orders)
    * - S5. In the stop and clear handshake as first written, the synchronizer of the other side's stopped state was held at 0 during its own side's reset, so a side alone in reset never saw the other side stopped in time and kept its old pointer, and the readout then sent stale records.
      - serious
      - Accepted. That synchronizer has no reset and samples during its own side's reset, and the stopped state is registered before it crosses. Both resets are asserted together at power-up.
-     - reset_core, reset_rdo (from unequal pointers, checking that the first record after release is new), reset_both
+     - run resets and run reset_sweep (from unequal pointers, checking that the first record after release is new)
    * - S6. A dump reads a word every two cycles, faster than the readout takes records, so once the carry queue and the credits run out the next dump read has nowhere to put its two residuals after the word has been cleared.
      - serious
      - Accepted. A dump read starts only when the record FIFO has free slots for its two records and for those of every earlier dump read still in flight (Interface, section Partition ports).
-     - model of the bank pipeline, workload and phases (every frame's dump fills the carry queue), backpressure
+     - model of the bank pipeline, run workload and run resets (every frame's dump fills the carry queue), run resets (readout held low and toggling)
    * - S7. The carry rule counted earlier read-modify-writes whose overflow mask was not yet known, which misses a carry whose mask is known but is not yet in a register.
      - minor
      - Accepted. The rule counts the earlier read-modify-writes whose carry is not yet in a carry register.
-     - model of the bank pipeline, backpressure
+     - model of the bank pipeline, run resets (readout held low and toggling)
    * - S8. The stopped state was an OR of the side's own reset and the other's synchronized reset, fed straight into a synchronizer, and the handshake times were understated.
      - minor
      - Accepted. The stopped state is registered in its own clock before it crosses, and the handshake takes at most 72 ns for either reset (Specification, section Sizes and margins).
-     - sign-off crossings check, reset_both
+     - sign-off crossings check, run reset_sweep

@@ -594,18 +594,8 @@ The top-level testbench is written from the specification, not from the RTL, by 
    * - Run
      - Checks
    * - workload
-     - sustained uniform bins of this chip's quarter, prints the figure events_per_cycle and gives the activity for power
-   * - hot
-     - hot counters at two events per cycle, carries in several banks and partitions at once, full buffers
-   * - markers
-     - frame markers in mid-burst in each lane, two markers close together, dumps and trailers
-   * - config
-     - table and control writes in each lane position, in the same beat as events and between back-to-back beats
-   * - words
-     - word kinds and unknown words, both detector orders of each line of response, trailer counts
-   * - backpressure
-     - rdo_ready toggling every cycle and at random
-   * - phases
-     - dumps at several phases of clk_rdo against clk_core, decoded by position
-   * - reset_core, reset_rdo, reset_both
-     - each reset alone and both in mid-traffic, at the minimum length, at random phases and from a random start state, with an access in the first cycle after release
+     - the standard table, then 5,000 cycles of uniform bins of this chip's quarter, which print the figure events_per_cycle and give the activity for power; every word kind (hand-worked mapping cases, foreign, rejected and unknown words, each event in both detector orders, the angle wrap, parallel pairs); table and quarter writes in each lane, in the same beat as events and back to back, with every keep pattern; a marker in lane 1 in traffic and one full dump
+   * - resets
+     - both resets from power-up for a random time under random inputs; both together, then each alone, in mid-traffic and during a dump, with the access in the first cycle after release; a marker in lane 0 with an event behind it and an empty frame; a frame of hot bins, one counter at two events per cycle and full buffers, with rdo_ready toggling, held low until evt_ready stops (310 carries, eight successive words of one bank wrapping) and random; clk_rdo at 9.994 ns so that dumps drift through every phase
+   * - reset_sweep
+     - readout, core and both resets at each cycle of a carry's transfer between the clocks

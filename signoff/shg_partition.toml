@@ -9,6 +9,13 @@ gds = "build/shg_partition/final/shg_partition.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the top's memories, which the top-level bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shg_partition.func.sdc"]
