@@ -1,0 +1,56 @@
+# chains of the top's own flops, numbered on from the partitions' chains
+# where synthesis left a buffer on the tied scan output, the buffer is kept and
+# takes the chain in place of the constant
+proc top_scan_stitch {block flops chain_numbers band first_stage_pattern report} {
+  set located {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend located [list $inst \
+      [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+
+  foreach group [scan_split $located [llength $chain_numbers]] index $chain_numbers {
+    set chain [scan_order $group $band]
+
+    # a chain never ends on the first stage of a synchronizer
+    set last [expr {[llength $chain] - 1}]
+    for {set k $last} {$k >= 0} {incr k -1} {
+      if {![string match $first_stage_pattern [[lindex $chain $k] getName]]} {
+        break
+      }
+    }
+    if {$k < $last} {
+      set keep [lindex $chain $k]
+      set chain [concat [lreplace $chain $k $k] [list $keep]]
+    }
+
+    set previous [port_net $block scan_in\[$index\]]
+    foreach inst $chain {
+      set pin [$inst findITerm SCD]
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $previous
+      set previous [scan_output_net $block $inst]
+    }
+
+    set port [$block findBTerm scan_out\[$index\]]
+    set driver ""
+    foreach pin [[$port getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver ne "" && [get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+      set input [lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+      $input disconnect
+      $input connect $previous
+    } else {
+      $port disconnect
+      $port connect $previous
+    }
+
+    puts $report "chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+  }
+}

@@ -1,0 +1,48 @@
+source [file dirname [info script]]/setup.tcl
+
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_buffer sg13g2_buf_16
+set cluster_size 8
+set cluster_diameter 60
+set hold_margin 0.10
+
+file mkdir $build/cts
+read_corners {slow fast}
+read_db $build/place/place.odb
+set block [ord::get_db_block]
+set macro_groups [channel_macro_groups $block $bank_master]
+read_sdc $::env(PARTITION_SDC)
+setup_wires
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# clock tree
+# the kit's fanout limit of 8 binds the leaves too, so clusters hold at most 8 sinks
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+channel_regroup $block $macro_groups
+detailed_placement
+
+# port budgets count from the mean clock arrival once the tree is built, so the
+# constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+channel_regroup $block $macro_groups
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+write_stage cts
+report_stage cts $build/cts/cts.rpt
+report_clock_skew > $build/cts/clock_skew.rpt
+report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded -fields {slew cap fanout} > $build/cts/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded > $build/cts/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/electrical.rpt

@@ -1,0 +1,73 @@
+source [file dirname [info script]]/../lib/scan.tcl
+source [file dirname [info script]]/../lib/reports.tcl
+source [file dirname [info script]]/../lib/channels.tcl
+
+set design shg_partition
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set site_name CoreSite
+set track_pitch 0.48
+set row_track_pitch 0.42
+set rail_width 0.44
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# pitch of the top metal supply straps, the same at the top level
+set strap_pitch 76.80
+
+set build $::env(PARTITION_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rc_rules $platform/rcx_patterns.rules
+
+# corner of this session
+if {![info exists ::env(CORNER)]} {
+  set ::env(CORNER) slow
+}
+set corner $::env(CORNER)
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+proc read_libraries {corner} {
+  global kit bank_master cell_corners sram_corners dont_use
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  read_liberty $kit/sg13g2_sram/lib/${bank_master}_[dict get $sram_corners $corner].lib
+  set_dont_use $dont_use
+}
+
+proc read_corners {corners} {
+  global kit bank_master cell_corners sram_corners dont_use
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${bank_master}_[dict get $sram_corners $corner].lib
+  }
+  set_dont_use $dont_use
+}
+
+proc read_physical {} {
+  global kit bank_master
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_sram/lef/$bank_master.lef
+}
+
+proc read_stage {stage} {
+  global build corner
+  read_db $build/$stage/$stage.odb
+  read_libraries $corner
+}
+
+proc write_stage {stage} {
+  global build
+  file mkdir $build/$stage
+  write_db $build/$stage/$stage.odb
+  write_def $build/$stage/$stage.def
+}
+
+proc setup_wires {} {
+  global platform signal_layers clock_layers
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

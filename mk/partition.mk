@@ -1,0 +1,94 @@
+PARTITION := shg_partition
+PARTITION_BUILD := $(BUILD)/$(PARTITION)
+PARTITION_NETLIST := $(PARTITION_BUILD)/synth/synth.v
+PARTITION_SDC := constraints/$(PARTITION).func.sdc
+PARTITION_SDC_FILES := $(PARTITION_SDC) constraints/$(PARTITION).ports.sdc
+PARTITION_FLOW := flow/$(PARTITION)
+PARTITION_FLOW_LIB := flow/lib/scan.tcl flow/lib/reports.tcl flow/lib/tracks.tcl flow/lib/channels.tcl
+PARTITION_SETUP := $(PARTITION_FLOW_LIB) $(PARTITION_FLOW)/setup.tcl
+PARTITION_THREADS := 4
+PARTITION_VIEW_STAGE ?= route
+PARTITION_VIEW_ODB = $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE)/$(PARTITION_VIEW_STAGE).odb
+FLOW_HOME ?= /opt/orfs/flow
+
+export PARTITION_BUILD PARTITION_NETLIST PARTITION_SDC PDK_ROOT FLOW_HOME
+
+# each stage is redone when the content of its scripts, constraints or the stage
+# before it changes
+$(eval $(call stamp,partition_floorplan,$(PARTITION_NETLIST) $(PARTITION_SETUP) $(PARTITION_FLOW)/floorplan.tcl))
+$(eval $(call stamp,partition_pdn,$(PARTITION_SETUP) $(PARTITION_FLOW)/pdn.tcl $(PARTITION_BUILD)/floorplan/floorplan.odb))
+$(eval $(call stamp,partition_place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/pdn/pdn.odb))
+$(eval $(call stamp,partition_cts,$(PARTITION_SETUP) $(PARTITION_FLOW)/cts.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/place/place.odb))
+$(eval $(call stamp,partition_grt,$(PARTITION_SETUP) $(PARTITION_FLOW)/grt.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/cts/cts.odb))
+$(eval $(call stamp,partition_route,$(PARTITION_SETUP) flow/lib/eco.tcl $(PARTITION_FLOW)/route.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/grt/grt.odb))
+$(eval $(call stamp,partition_views,$(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl $(PARTITION_FLOW)/timing_model.tcl $(PARTITION_SDC_FILES) $(PARTITION_VIEW_ODB)))
+$(eval $(call stamp,partition_picture,flow/lib/picture.tcl $(PARTITION_BUILD)/place/place.def))
+
+# the netlist comes from synthesis, and each stamp reads the stage before it
+$(BUILD)/stamps/partition_floorplan.sha: | $(PARTITION_NETLIST)
+$(BUILD)/stamps/partition_pdn.sha: $(PARTITION_BUILD)/floorplan/floorplan.odb
+$(BUILD)/stamps/partition_place.sha: $(PARTITION_BUILD)/pdn/pdn.odb
+$(BUILD)/stamps/partition_cts.sha: $(PARTITION_BUILD)/place/place.odb
+$(BUILD)/stamps/partition_grt.sha: $(PARTITION_BUILD)/cts/cts.odb
+$(BUILD)/stamps/partition_route.sha: $(PARTITION_BUILD)/grt/grt.odb
+$(BUILD)/stamps/partition_views.sha: $(PARTITION_VIEW_ODB)
+$(BUILD)/stamps/partition_picture.sha: $(PARTITION_BUILD)/place/place.odb
+
+.PHONY: partition-floorplan partition-pdn partition-place partition-cts partition-grt partition-route
+.PHONY: partition-views partition-pictures place route
+
+partition-floorplan: $(PARTITION_BUILD)/floorplan/floorplan.odb
+partition-pdn: $(PARTITION_BUILD)/pdn/pdn.odb
+partition-place: $(PARTITION_BUILD)/place/place.odb partition-pictures
+partition-cts: $(PARTITION_BUILD)/cts/cts.odb
+partition-grt: $(PARTITION_BUILD)/grt/grt.odb
+partition-route: $(PARTITION_BUILD)/route/route.odb
+partition-views: $(PARTITION_BUILD)/views/$(PARTITION).lef $(foreach corner,slow typ fast,$(PARTITION_BUILD)/views/$(PARTITION)_$(corner).lib)
+partition-pictures: $(PARTITION_BUILD)/pictures/place.png
+place: partition-place
+route: partition-route
+
+# stages, each from the database of the stage before
+$(PARTITION_BUILD)/%.odb $(PARTITION_BUILD)/%.lef $(PARTITION_BUILD)/%.lib: override THREADS = $(PARTITION_THREADS)
+
+$(PARTITION_BUILD)/floorplan/floorplan.odb: $(BUILD)/stamps/partition_floorplan.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -n 40 $(@D)/floorplan.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/pdn/pdn.odb: $(BUILD)/stamps/partition_pdn.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -n 40 $(@D)/pdn.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/place/place.odb: $(BUILD)/stamps/partition_place.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/place.tcl > $(@D)/place.log 2>&1 || { tail -n 40 $(@D)/place.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/cts/cts.odb: $(BUILD)/stamps/partition_cts.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/cts.tcl > $(@D)/cts.log 2>&1 || { tail -n 40 $(@D)/cts.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/grt/grt.odb: $(BUILD)/stamps/partition_grt.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/grt.tcl > $(@D)/grt.log 2>&1 || { tail -n 40 $(@D)/grt.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/route/route.odb: $(BUILD)/stamps/partition_route.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/route.tcl > $(@D)/route.log 2>&1 || { tail -n 40 $(@D)/route.log; rm -f $@; exit 1; }
+
+# views for the top, each corner in a session of its own, from an SDC without the
+# driving cell, which would otherwise be counted into every arc
+$(PARTITION_BUILD)/views/view.sdc: $(PARTITION_SDC_FILES)
+	mkdir -p $(@D)
+	sed -e '/^source .*$(PARTITION)\.ports\.sdc\]$$/{r constraints/$(PARTITION).ports.sdc' -e 'd;}' -e '/set_driving_cell/d' $(PARTITION_SDC) > $@
+
+$(PARTITION_BUILD)/views/$(PARTITION).lef: $(BUILD)/stamps/partition_views.sha
+	mkdir -p $(@D)
+	VIEW_STAGE=$(PARTITION_VIEW_STAGE) $(PNR_RUN) $(PARTITION_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -n 40 $(@D)/abstract.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/views/$(PARTITION)_%.lib: $(PARTITION_BUILD)/views/view.sdc $(BUILD)/stamps/partition_views.sha
+	VIEW_STAGE=$(PARTITION_VIEW_STAGE) CORNER=$* $(PNR_RUN) $(PARTITION_FLOW)/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 || { tail -n 40 $(@D)/timing_model_$*.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/pictures/place.png: $(BUILD)/stamps/partition_picture.sha
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/place/place.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init -threads $(PARTITION_THREADS) flow/lib/picture.tcl > $(@D)/place.log 2>&1 || { tail -n 20 $(@D)/place.log; exit 1; }
