@@ -1,0 +1,2 @@
+# expect: routing layers
+0,/+ ROUTED TopMetal1 /s//+ ROUTED TopMetal2 /

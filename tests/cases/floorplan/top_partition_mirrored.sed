@@ -1,0 +1,2 @@
+# expect: macro orientation
+/^    - u_partition1 shg_partition /s/) FN ;$/) N ;/
