@@ -13,6 +13,17 @@ proc top_scan_stitch {block flops chain_numbers band first_stage_pattern report}
   foreach group [scan_split $located [llength $chain_numbers]] index $chain_numbers {
     set chain [scan_order $group $band]
 
+    # the chain starts at its end nearer the scan input, because a long wire from
+    # that port costs hold buffers after routing
+    set port_box [[lindex [[$block findBTerm scan_in\[$index\]] getBPins] 0] getBBox]
+    set port_x [ord::dbu_to_microns [$port_box xMin]]
+    set port_y [ord::dbu_to_microns [$port_box yMin]]
+    set first [lsearch -index 0 -inline $located [lindex $chain 0]]
+    set last [lsearch -index 0 -inline $located [lindex $chain end]]
+    if {hypot([lindex $last 1] - $port_x, [lindex $last 2] - $port_y) < hypot([lindex $first 1] - $port_x, [lindex $first 2] - $port_y)} {
+      set chain [lreverse $chain]
+    }
+
     # a chain never ends on the first stage of a synchronizer
     set last [expr {[llength $chain] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {

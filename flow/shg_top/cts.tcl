@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(STAGE_IN) 0
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+# clock trees
+# the kit's fanout limit of 8 holds on clock nets too, hence the cluster size
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+# the port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the constraints are read again over the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# timing repair over the tree
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $out/clock_skew.rpt
+report_clock_latency > $out/clock_latency.rpt
+report_checks -corner slow -path_delay max -group_path_count 50 -format summary > $out/setup_summary.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 50 -format summary > $out/hold_summary.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_paths.rpt
+report_stage cts $out/cts.rpt
+
+write_stage $out

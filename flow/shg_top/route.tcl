@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(STAGE_IN) 1
+set_propagated_clock [all_clocks]
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+# antenna diodes at the partitions
+# the partition abstract carries no antenna figures, so the router's check sees
+# neither the gates behind its inputs nor the drivers behind its outputs, and a
+# diode goes beside each partition input and beside each gate that a partition
+# drives, except on the clock nets, whose tree is already built
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc place_diode {block diode net pin} {
+  set box [$pin getBBox]
+  set inst [odb::dbInst_create $block $diode antenna_[$net getId]_[$pin getId]]
+  [$inst findITerm A] connect $net
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+foreach partition [instances_of $partition_master] {
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      place_diode $block $diode $net $pin
+      incr diodes
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        place_diode $block $diode $net $load
+        incr diodes
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "antenna diodes at the partitions: $diodes"
+
+# the diodes add loads, so the electrical limits are repaired again
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# global routing, and repair on its wires
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
+# detailed routing
+# fill goes in first, since cells added next to finished wires can break spacing
+filler_placement $fill_cells
+detailed_route -output_drc $out/drc.rpt -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+# the database is written ahead of extraction, which drops the router's patches
+write_stage $out
+
+# routed timing from extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/shg_top.spef
+read_spef $out/shg_top.spef
+report_checks -corner slow -path_delay max -group_path_count 50 -format summary > $out/setup_summary.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 50 -format summary > $out/hold_summary.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_stage route $out/route.rpt

@@ -1,0 +1,38 @@
+# floorplan
+set utilization 0.64
+set rows_under_macros 3
+set channel_min 5.0
+set channel_max 25.0
+set margin_sites 20
+set margin_rows 3
+set macro_gap 4.8
+set row_min_width 24.0
+set pin_layer Metal3
+
+# power grid
+set rail_width 0.44
+set sram_strap_width 2.0
+set sram_strap_pitch 16.0
+set sram_strap_offset 4.0
+
+# placement
+set place_density 0.60
+set scan_band 30.24
+set scan_first_stage {*.stage$*}
+set core_chains {24 25 26}
+set rdo_chains {27}
+
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set hold_margin 0.15
+
+# routing
+set antenna_margin 10
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

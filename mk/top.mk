@@ -1,0 +1,80 @@
+TOP_FLOW := flow/shg_top
+TOP_BUILD := $(BUILD)/shg_top
+TOP_THREADS := 4
+
+TOP_NETLIST ?= $(BUILD)/shg_top/synth/synth.v
+TOP_SDC ?= $(BUILD)/shg_top/synth/synth.sdc
+TOP_PARTITION_VIEWS ?= $(BUILD)/shg_partition/views
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/shg_partition.lef
+TOP_PARTITION_LIB_SLOW ?= $(TOP_PARTITION_VIEWS)/shg_partition_slow.lib
+TOP_PARTITION_LIB_FAST ?= $(TOP_PARTITION_VIEWS)/shg_partition_fast.lib
+
+TOP_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST)
+TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl $(sort $(wildcard flow/lib/*.tcl))
+TOP_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
+
+# each stage is redone when its script, the shared scripts or the stage before it change
+$(eval $(call stamp,top_floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_INPUTS)))
+$(eval $(call stamp,top_pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floorplan/shg_top.odb))
+$(eval $(call stamp,top_place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/pdn/shg_top.odb))
+$(eval $(call stamp,top_cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/place/shg_top.odb))
+$(eval $(call stamp,top_route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/cts/shg_top.odb))
+$(eval $(call stamp,top_picture_place,$(TOP_FLOW)/picture.tcl $(TOP_BUILD)/place/shg_top.def))
+
+# synthesis writes the flow's SDC beside the netlist
+$(TOP_SDC): $(TOP_NETLIST)
+
+$(BUILD)/stamps/top_floorplan.sha: $(TOP_INPUTS)
+$(BUILD)/stamps/top_pdn.sha: $(TOP_BUILD)/floorplan/shg_top.odb
+$(BUILD)/stamps/top_place.sha: $(TOP_BUILD)/pdn/shg_top.odb
+$(BUILD)/stamps/top_cts.sha: $(TOP_BUILD)/place/shg_top.odb
+$(BUILD)/stamps/top_route.sha: $(TOP_BUILD)/cts/shg_top.odb
+$(BUILD)/stamps/top_picture_place.sha: $(TOP_BUILD)/place/shg_top.odb
+
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-pictures place route
+top-floorplan: $(TOP_BUILD)/floorplan/shg_top.odb
+top-pdn: $(TOP_BUILD)/pdn/shg_top.odb
+top-place: $(TOP_BUILD)/place/shg_top.odb
+top-cts: $(TOP_BUILD)/cts/shg_top.odb
+top-route: $(TOP_BUILD)/route/shg_top.odb
+top-pictures: $(TOP_BUILD)/pictures/place.png
+place: top-place top-pictures
+route: top-route
+
+$(foreach stage,floorplan pdn place cts route,$(TOP_BUILD)/$(stage)/shg_top.odb): THREADS = $(TOP_THREADS)
+
+# $(1) stage, $(2) database of the stage before
+define top_stage
+	rm -rf $(TOP_BUILD)/$(1)
+	mkdir -p $(TOP_BUILD)/$(1)
+	$(TOP_ENV) STAGE_IN=$(2) STAGE_OUT=$(TOP_BUILD)/$(1) $(PNR_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/$(1)/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(TOP_BUILD)/floorplan/shg_top.odb: $(BUILD)/stamps/top_floorplan.sha
+	$(call top_stage,floorplan,)
+	cat $(TOP_BUILD)/floorplan/floorplan.rpt
+
+$(TOP_BUILD)/pdn/shg_top.odb: $(BUILD)/stamps/top_pdn.sha
+	$(call top_stage,pdn,$(TOP_BUILD)/floorplan/shg_top.odb)
+	grep PSM-0040 $(TOP_BUILD)/pdn/pdn.log
+
+$(TOP_BUILD)/place/shg_top.odb: $(BUILD)/stamps/top_place.sha
+	$(call top_stage,place,$(TOP_BUILD)/pdn/shg_top.odb)
+	cat $(TOP_BUILD)/place/place.rpt $(TOP_BUILD)/place/scan_chains.rpt
+
+$(TOP_BUILD)/cts/shg_top.odb: $(BUILD)/stamps/top_cts.sha
+	$(call top_stage,cts,$(TOP_BUILD)/place/shg_top.odb)
+	cat $(TOP_BUILD)/cts/cts.rpt
+
+$(TOP_BUILD)/route/shg_top.odb: $(BUILD)/stamps/top_route.sha
+	$(call top_stage,route,$(TOP_BUILD)/cts/shg_top.odb)
+	cat $(TOP_BUILD)/route/route.rpt
+
+# pictures come from OpenROAD itself, which reads the DEF
+$(TOP_BUILD)/pictures/place.png: $(BUILD)/stamps/top_picture_place.sha
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PDK_ROOT=$(PDK_ROOT) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) PICTURE_DEF=$(TOP_BUILD)/place/shg_top.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=2 openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -n 20 $(@D)/place.log; exit 1; }
