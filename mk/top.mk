@@ -14,7 +14,7 @@ TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl $(sort $(wildcard f
 TOP_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
 
-# each stage is redone when its script, the shared scripts or the stage before it change
+# each stage is redone when its script, the common scripts or the stage before it change
 $(eval $(call stamp,top_floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_INPUTS)))
 $(eval $(call stamp,top_pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floorplan/shg_top.odb))
 $(eval $(call stamp,top_place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/pdn/shg_top.odb))
