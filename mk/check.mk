@@ -27,10 +27,11 @@ endef
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top check-floorplan-selftest
 
 # both levels run, whatever the first one finds
+# a failed target is open while signoff/pending lists it
 check-floorplan:
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan-partition || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-partition || scripts/pending_targets.sh partition $(CHECK_BUILD)/partition/report.txt || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || scripts/pending_targets.sh top $(CHECK_BUILD)/top/report.txt || status=1; \
 	exit $$status
 
 check-floorplan-partition:
