@@ -449,7 +449,7 @@ Each partition instance u_partition0 to u_partition3 of shg_partition has these 
    * - rst_core_n
      - in
      - 1
-     - reset, active low, already released in step with clk_core by the top
+     - reset, active low, already released in step with clk_core by the top, and held high by the top while test_mode is high
    * - scan_en
      - in
      - 1
