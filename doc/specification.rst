@@ -448,21 +448,48 @@ The column of four strips and two channels is 4 x 191.34 + 2 x 82 = 929 um high,
    * - partition cells
      - 27,500
      - 55,000
-     - to be measured
+     - 26,956 (963 buffers)
    * - top cells, partitions not counted
      - 18,000
      - 36,000
-     - to be measured
+     - 6,823 (476 buffers)
    * - partition cell area
      - 0.468 mm2
      -
-     - to be measured
+     - 0.419 mm2
    * - top cell area
      - 0.306 mm2
      -
-     - to be measured
+     - 0.147 mm2
 
 The ceilings in the limits are twice the estimates. The 19 IHP macros cover 2.55 mm2. The sky130 reference uses 32 macros of 683.1 x 416.54 um and 3 of 479.78 x 397.5 um, or 32 x 0.285 + 3 x 0.191 = 9.68 mm2.
+
+The first synthesis (IHP slow corner, ``make synth``) gives 15.6 um2 a cell in the partition and 21.5 um2 in the top, and 4,180 and 2,092 flops. ``BUFFER_ENTRIES`` costs about 1,990 cells a step (30,930 cells at 14), so 12 stays nearest the 27,500 of the estimate. The outline follows from these areas, counting each flop at the area of its scan twin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - partition outline
+     - 1511.04 x 930.72 um, width a whole number of 0.48 um tracks
+     - 1.406 mm2
+   * - partition utilization at the floorplan
+     - 480,128 um2 of cells over 789,228 um2 of rows
+     - 60.8%
+   * - spine height
+     - the carry queue's 136.97 um and four rows under its pins
+     - 168.4 um
+   * - top utilization at the floorplan
+     - 177,325 um2 of cells over 310,986 um2 of rows
+     - 57.0%
+   * - die
+     - 2 x 1511.04 + 24.96 + edges by 2 x 930.72 + 168.4 + edges
+     - 3066.24 x 2052.54 um, 6.29 mm2
+
+The top is about a third of its estimate, so the spine's height is set by the carry queue and not by its cells, and the top starts at 57% against the specification's 64%. The run record Height of the spine gives the trials.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -524,13 +551,13 @@ Round trips
    * - room
      - room register 1 + spine register 1 + evt_ready flop 1 + skid 2 + S0 to S5 6
      - 11 beats
-     - to be measured
+     - 10 rows
    * - credit
      - partition output flop 1 + top FIFO write 1 + pop 1 + credit flop 1 + partition input register 1 + credit counter 1
      - 6 cycles
      - to be measured
 
-A beat gives at most one row to a partition, so room is high while at least 11 rows are free. An ``INPUT_ROWS`` of 16 leaves five rows that can fill during a stall of the FIFO head before room falls. A ``TOP_RECORD_DEPTH`` of 8 covers the credit round trip, so a partition can send one record per cycle.
+A beat gives at most one row to a partition. In the RTL, four beats can still be taken while room is high, two wait in the skid and four are in S1 to S4, so ten rows can arrive after room falls. Room is therefore high while the partition holds at most seven rows, counting its head register, the 16 rows of ``INPUT_ROWS`` and its input register. A ``TOP_RECORD_DEPTH`` of 8 covers the credit round trip, so a partition can send one record per cycle.
 
 Bank load and dump time
 ~~~~~~~~~~~~~~~~~~~~~~~
