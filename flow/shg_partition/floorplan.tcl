@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
 }
 
 # column geometry, bank 3 at the bottom
-# each channel's rows start and end one pin-edge halo from the macros, and the two
-# back-to-back banks in the middle abut
+# each channel's rows start and end one pin-edge halo from the macros, or the well
+# halo below, and the two back-to-back banks in the middle abut
 set dbu [$block getDbUnitsPerMicron]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set master [[lindex $banks 0] getMaster]
@@ -58,12 +58,35 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-set bank_y(3) [expr {[snap_up [expr {$bank_height + $pin_edge_halo}] $row_height] - $bank_height - $pin_edge_halo}]
-set channel_b_bottom [expr {$bank_y(3) + $bank_height + $pin_edge_halo}]
-set bank_y(2) [expr {$channel_b_bottom + $channel_rows * $row_height + $pin_edge_halo}]
+# wells at the pin edges
+# the kit wants 1.8 um of PWell between NWells of different nets, and a bank's NWell
+# reaches 0.225 um past its pin edge and a row's 0.39 um past the row, so a channel
+# row that turns its NWell towards a bank stands the wider halo from it
+set well_halo 2.5
+
+# rows alternate from the core's bottom row, which has its NWell in the upper half
+proc edge_halo {row_y facing} {
+  global row_height pin_edge_halo well_halo
+  set flipped [expr {round($row_y / $row_height - 1) % 2}]
+  set nwell [expr {$flipped ? "below" : "above"}]
+  return [expr {$nwell eq $facing ? $well_halo : $pin_edge_halo}]
+}
+
+set channel_b_bottom [snap_up [expr {$bank_height + $pin_edge_halo}] $row_height]
+set bank_y(3) [expr {$channel_b_bottom - [edge_halo $channel_b_bottom below] - $bank_height}]
+if {$bank_y(3) < 0} {
+  error "bank 3 would start below the die"
+}
+set channel_b_top [expr {$channel_b_bottom + $channel_rows * $row_height}]
+set bank_y(2) [expr {$channel_b_top + [edge_halo [expr {$channel_b_top - $row_height}] above]}]
 set bank_y(1) [expr {$bank_y(2) + $bank_height}]
-set channel_a_bottom [snap_up [expr {$bank_y(1) + $bank_height + $pin_edge_halo}] $row_height]
-set bank_y(0) [expr {$channel_a_bottom + $channel_rows * $row_height + $pin_edge_halo}]
+set bank_top [expr {$bank_y(1) + $bank_height}]
+set channel_a_bottom [snap_up [expr {$bank_top + $pin_edge_halo}] $row_height]
+if {$channel_a_bottom - $bank_top < [edge_halo $channel_a_bottom below] - 1e-6} {
+  set channel_a_bottom [expr {$channel_a_bottom + $row_height}]
+}
+set channel_a_top [expr {$channel_a_bottom + $channel_rows * $row_height}]
+set bank_y(0) [expr {$channel_a_top + [edge_halo [expr {$channel_a_top - $row_height}] above]}]
 
 # rows lie on the row grid from the die's corner, so the core starts one row up
 # and one site in, which keeps every rail off the die's edge

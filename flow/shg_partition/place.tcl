@@ -21,6 +21,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 global_placement -density $place_density
 scan_stitch $block $scan_chains scan_in scan_out $scan_band $synchronizer_first_stage $build/place/chains.rpt
 
+# port buffers
+# after the stitching, which moves the scan ports onto their chains
+buffer_ports -inputs -outputs
+
 # timing-driven placement
 # cells that the repairs add join the channel region of their loads before legalizing
 set macro_groups [channel_macro_groups $block $bank_master]

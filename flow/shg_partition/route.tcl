@@ -1,10 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/eco.tcl
 
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin 0.05
 set hold_margin 0.05
-set repair_margin 10
+# sign-off's slow corner takes the extracted capacitance times 1.12, so the limits
+# keep a fifth in hand
+set repair_margin 20
 
 file mkdir $build/route
 read_corners {slow fast}
@@ -15,7 +16,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 setup_wires
 
-# filler before routing, without decap cells, which break the kit's Metal1 rules
+# filler before routing
 filler_placement $fill_cells
 global_connect
 
@@ -44,8 +45,9 @@ global_connect
 detailed_route -output_drc $build/route/drc.rpt
 check_antennas -report_file $build/route/antennas.rpt
 
-extract_parasitics -ext_model_file $rc_rules
+# the database is written ahead of extraction, which drops the router's patches
 write_stage route
+extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route/route.spef
 read_spef $build/route/route.spef
 report_stage route $build/route/route.rpt

@@ -29,6 +29,9 @@ set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# plain fill only, because the kit's decap cells break its Metal1 rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc read_libraries {corner} {
   global kit bank_master cell_corners sram_corners dont_use
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
@@ -46,24 +49,35 @@ proc read_corners {corners} {
   set_dont_use $dont_use
 }
 
+# the platform's LEFs, which sign-off reads too, because the kit's own technology LEF
+# names its top via rules differently and a DEF written with it cannot be read there
 proc read_physical {} {
-  global kit bank_master
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$bank_master.lef
+  global platform bank_master
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/$bank_master.lef
+}
+
+# the final stage is named after the design, as the hand-off expects
+proc stage_file {stage extension} {
+  global build design
+  if {$stage eq "final"} {
+    return $build/final/$design.$extension
+  }
+  return $build/$stage/$stage.$extension
 }
 
 proc read_stage {stage} {
-  global build corner
-  read_db $build/$stage/$stage.odb
+  global corner
+  read_db [stage_file $stage odb]
   read_libraries $corner
 }
 
 proc write_stage {stage} {
   global build
   file mkdir $build/$stage
-  write_db $build/$stage/$stage.odb
-  write_def $build/$stage/$stage.def
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
 }
 
 proc setup_wires {} {

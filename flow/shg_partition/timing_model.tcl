@@ -15,8 +15,9 @@ if {$built} {
 }
 
 switch $stage {
+  final -
   route {
-    read_spef $build/route/route.spef
+    read_spef [stage_file $stage spef]
   }
   grt {
     estimate_parasitics -global_routing
