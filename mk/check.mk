@@ -9,7 +9,7 @@ CHECK_FLOORPLAN_DEF_partition := $(BUILD)/shg_partition/floorplan/floorplan.def
 CHECK_DEF_top := $(BUILD)/shg_top/place/shg_top.def
 CHECK_FLOORPLAN_DEF_top := $(BUILD)/shg_top/floorplan/shg_top.def
 
-CHECK_OPENROAD = PDK_ROOT=$(PDK_ROOT) CHECK_PARTITION_LEF=$(BUILD)/shg_partition/views/shg_partition.lef \
+CHECK_OPENROAD = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHECK_PARTITION_LEF=$(BUILD)/shg_partition/views/shg_partition.lef \
   CHECK_PARTITION_CHAINS=$(CHECK_CHAINS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
 
 # $(1) level, $(2) placed DEF, $(3) report, $(4) more settings, $(5) nonempty to let

@@ -3,6 +3,7 @@ set placed_def $::env(CHECK_DEF)
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set flow_dir $::env(CHECK_FLOW)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -63,8 +64,9 @@ foreach path $inputs {
   }
 }
 
-# views
-set views [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+# views as the flow reads them: the platform's technology, whose via rules carry the
+# DEF's names, and the kit's memories
+set views [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 foreach master [list $bank_master $table_master $queue_master] {
   lappend views $kit/sg13g2_sram/lef/$master.lef
 }
