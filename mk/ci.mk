@@ -1,0 +1,5 @@
+.PHONY: ci
+
+# every landing: the bench, synthesis, the flow as far as it goes and its checks
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# continuous integration: every step runs, each result is counted, and the
+# closing line gives the totals; the exit status is non-zero on any failure
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+        grep -E '^(PASS|FAIL|ERROR|OPEN)  |^SIGNOFF|^figures:' "$log" | sed 's/^/   | /'
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/   | /'
+    fi
+}
+
+signoff_function() {
+    local level=$1
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_${level}_function -j "$threads"
+}
+
+signoff_early() {
+    local level=$1
+    local database=$2
+    signoff run signoff/$level.toml --early "$database" --out build/signoff/ci_${level}_early -j "$threads"
+}
+
+signoff_layout() {
+    local level=$1
+    signoff run signoff/$level.toml --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
+        --out build/signoff/ci_${level}_layout -j "$threads"
+}
+
+# the bench, its mutants and the sources' description
+step function-partition signoff_function shg_partition
+step function-top signoff_function shg_top
+
+# synthesis of both levels and its proof against the RTL
+step synthesis make THREADS="$threads" synth-partition synth-top eq-partition eq-top
+
+# the layout flow at full size, as far as each level goes
+step flow-partition make THREADS="$threads" partition-final partition-views
+step flow-top make THREADS="$threads" top-route
+
+# constraints and placement before routing, and the floorplan and scan targets
+step early-partition signoff_early shg_partition build/shg_partition/place/place.def
+step early-top signoff_early shg_top build/shg_top/place/shg_top.def
+step floorplan make check-floorplan check-floorplan-selftest
+
+# scan shift through every chain, and no unknown control output after reset
+step scan-shift make THREADS="$threads" check-scan-shift check-scan-shift-selftest
+step four-state make THREADS="$threads" check-xprop check-xprop-selftest
+
+# the routed layout: unconstrained ends, stray constraints, macros, supplies,
+# unrouted nets, router rules and slack, against signoff/pending
+step layout-partition signoff_layout shg_partition
+
+
+# the last netlist of the flow against the RTL
+step equivalence make THREADS="$threads" eq-final
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
