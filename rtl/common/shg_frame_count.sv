@@ -19,7 +19,9 @@ module shg_frame_count (
   logic enable;
   logic gated_clk;
 
-  assign enable = |increment_seen | |carry | clear;
+  // the gate also opens in reset, so that the segments are cleared at a clock
+  // edge even where the reset level was already low when the clock started
+  assign enable = |increment_seen | |carry | clear | ~rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
