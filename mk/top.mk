@@ -20,6 +20,7 @@ $(eval $(call stamp,top_pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floor
 $(eval $(call stamp,top_place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/pdn/shg_top.odb))
 $(eval $(call stamp,top_cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/place/shg_top.odb))
 $(eval $(call stamp,top_route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/cts/shg_top.odb))
+$(eval $(call stamp,top_final,$(TOP_COMMON) $(TOP_FLOW)/final.tcl $(TOP_BUILD)/route/shg_top.odb))
 $(eval $(call stamp,top_picture_place,$(TOP_FLOW)/picture.tcl $(TOP_BUILD)/place/shg_top.def))
 
 # synthesis writes the flow's SDC beside the netlist
@@ -30,19 +31,22 @@ $(BUILD)/stamps/top_pdn.sha: $(TOP_BUILD)/floorplan/shg_top.odb
 $(BUILD)/stamps/top_place.sha: $(TOP_BUILD)/pdn/shg_top.odb
 $(BUILD)/stamps/top_cts.sha: $(TOP_BUILD)/place/shg_top.odb
 $(BUILD)/stamps/top_route.sha: $(TOP_BUILD)/cts/shg_top.odb
+$(BUILD)/stamps/top_final.sha: $(TOP_BUILD)/route/shg_top.odb
 $(BUILD)/stamps/top_picture_place.sha: $(TOP_BUILD)/place/shg_top.odb
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-pictures place route
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-final top-pictures top-picture place route
 top-floorplan: $(TOP_BUILD)/floorplan/shg_top.odb
 top-pdn: $(TOP_BUILD)/pdn/shg_top.odb
 top-place: $(TOP_BUILD)/place/shg_top.odb
 top-cts: $(TOP_BUILD)/cts/shg_top.odb
 top-route: $(TOP_BUILD)/route/shg_top.odb
+top-final: $(TOP_BUILD)/final/shg_top.gds
 top-pictures: $(TOP_BUILD)/pictures/place.png
+top-picture: doc/pictures/shg_top.png
 place: top-place top-pictures
 route: top-route
 
-$(foreach stage,floorplan pdn place cts route,$(TOP_BUILD)/$(stage)/shg_top.odb): THREADS = $(TOP_THREADS)
+$(foreach stage,floorplan pdn place cts route final,$(TOP_BUILD)/$(stage)/shg_top.odb) $(TOP_BUILD)/final/shg_top.def $(TOP_BUILD)/final/shg_top.v: THREADS = $(TOP_THREADS)
 
 # $(1) stage, $(2) database of the stage before
 define top_stage
@@ -72,9 +76,42 @@ $(TOP_BUILD)/route/shg_top.odb: $(BUILD)/stamps/top_route.sha
 	$(call top_stage,route,$(TOP_BUILD)/cts/shg_top.odb)
 	cat $(TOP_BUILD)/route/route.rpt
 
+$(TOP_BUILD)/final/shg_top.odb $(TOP_BUILD)/final/shg_top.def $(TOP_BUILD)/final/shg_top.v &: $(BUILD)/stamps/top_final.sha
+	$(call top_stage,final,$(TOP_BUILD)/route/shg_top.odb)
+	cat $(TOP_BUILD)/final/final.rpt
+
+# GDS of the final layout with the partitions, the kit's cells and the SRAMs merged in
+# the reader looks for a relative LEF beside the DEF and drops what it can't find,
+# vias included, with only a warning, so every path is made absolute
+# the merge script's exit code is left to the check after it, which counts the vias
+# of the top's own wiring and reads every other error of the merge from its log
+TOP_PARTITION_GDS ?= $(BUILD)/shg_partition/final/shg_partition.gds
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_LEF = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(TOP_SRAMS),$(IHP)/sg13g2_sram/lef/$(master).lef) $(TOP_PARTITION_LEF)
+TOP_CELL_GDS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(TOP_SRAMS),$(IHP)/sg13g2_sram/gds/$(master).gds) $(TOP_PARTITION_GDS)
+
+$(TOP_BUILD)/final/shg_top.gds: $(TOP_BUILD)/final/shg_top.def $(TOP_PARTITION_GDS) flow/lib/stream.py $(TOP_FLOW)/check_gds.py
+	rm -f $@
+	klayout -zz -r flow/lib/stream.py -rd def=$< -rd lef="$(abspath $(TOP_LEF))" -rd gds="$(abspath $(TOP_CELL_GDS))" \
+	  -rd map=$(TOP_PLATFORM)/sg13g2.map -rd out=$@ > $(@D)/stream.log 2>&1 || true
+	klayout -zz -r $(TOP_FLOW)/check_gds.py -rd gds=$@ -rd def=$< -rd lef="$(TOP_LEF)" -rd partition=$(TOP_PARTITION_GDS) -rd stream_log=$(@D)/stream.log \
+	  > $(@D)/check_gds.log 2>&1 || { tail -n 20 $(@D)/check_gds.log; rm -f $@; exit 1; }
+	cat $(@D)/stream.log $(@D)/check_gds.log
+
 # pictures come from OpenROAD itself, which reads the DEF
+TOP_PICTURE_ENV = QT_QPA_PLATFORM=offscreen PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF)
+
 $(TOP_BUILD)/pictures/place.png: $(BUILD)/stamps/top_picture_place.sha
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PDK_ROOT=$(PDK_ROOT) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) PICTURE_DEF=$(TOP_BUILD)/place/shg_top.def \
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/place/shg_top.def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=2 openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -n 20 $(@D)/place.log; exit 1; }
+
+# the committed picture of the final layout
+doc/pictures/shg_top.png: $(TOP_BUILD)/final/shg_top.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D) $(TOP_BUILD)/pictures
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/pictures/final.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/pictures/final.log; exit 1; }

@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the platform's technology and cell LEFs, which sign-off reads too, because the kit's
+# own technology LEF names its TopVia1 rule differently and a DEF written with it
+# cannot be read there
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master [list $table_master $queue_master] {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }

@@ -42,7 +42,31 @@ global_connect
 detailed_placement
 puts "antenna diodes at the partitions: $diodes"
 
-# the diodes add loads, so the electrical limits are repaired again
+# a buffer on each input port whose net still meets anything else, a partition pin or
+# an antenna diode included, so that every port drives exactly one buffer
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+global_connect
+puts "port buffers: $port_buffers"
+
+# the diodes and port buffers add loads, so the electrical limits are repaired again
 estimate_parasitics -placement
 repair_design
 detailed_placement
