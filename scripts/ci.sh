@@ -55,7 +55,7 @@ step synthesis make THREADS="$threads" synth-partition synth-top eq-partition eq
 
 # the layout flow at full size, as far as each level goes
 step flow-partition make THREADS="$threads" partition-final partition-views
-step flow-top make THREADS="$threads" top-route
+step flow-top make THREADS="$threads" top-final
 
 # constraints and placement before routing, and the floorplan and scan targets
 step early-partition signoff_early shg_partition build/shg_partition/place/place.def
@@ -69,6 +69,7 @@ step four-state make THREADS="$threads" check-xprop check-xprop-selftest
 # the routed layout: unconstrained ends, stray constraints, macros, supplies,
 # unrouted nets, router rules and slack, against signoff/pending
 step layout-partition signoff_layout shg_partition
+step layout-top signoff_layout shg_top
 
 
 # the last netlist of the flow against the RTL
