@@ -74,3 +74,8 @@ The figures after the fixes come from checks run one group at a time on the new 
      - 0.042%
 
 After the fixes, slack and electrical (100 s), drc (800 s), the layout group with lvs (382 s) and gatesim (100 s) were run again and passed, or were open only on their pending rows. The logic, timing constraint and clock checks (equiv, rtl, structure, crossings, clocks, corners, parasitics, sdc, constrained, exceptions) passed in the first run and were not run on the new layout. No whole run has been made on this GDS yet, so the top's levels check cannot use one. The SRAMs are black boxes in DRC and LVS, and density was not checked because the configuration does not ask for it.
+
+Gate-level runs from a random start
+-----------------------------------
+
+The failing gate-level run was traced to the top's trailer counts, which the partition's runs simulate as RTL. Where the core reset synchronizer's output starts low, the count segments behind their closed clock gate see neither a reset edge nor a clock edge and keep their start values, so the foreign count read 8,469,827 where 789 was due. A chip clears them on the reset level, so only simulation showed it, but the same holds for any random start. The counts' clock gate now opens during reset. After that change ``signoff run signoff/shg_partition.toml --only gatesim`` passed all six runs on both netlists from three random starts and from all ones, and its row left ``signoff/pending``.
