@@ -1,0 +1,74 @@
+# Martigues-SHG
+
+Martigues-SHG is the sinogram histogrammer of a PET acquisition chip, ported from sky130 to IHP SG13G2. It takes two 32-bit coincidence events per 8 ns cycle on its west edge, maps each one to a bin of this chip's quarter of the scanner (85 planes by 48 angles by 64 radial bins, a quarter of 261,120), and counts it in one of 65,536 8-bit counters held in sixteen single-port SRAMs. A counter that wraps sends a carry record to the board, and a frame marker empties every counter into the 64-bit readout stream on the east edge in a 100 MHz clock of its own. The top level `shg_top` holds the event input, the mapping, the frame controller and the carry queue, and four copies of the hardened partition `shg_partition` hold the counters.
+
+![Top level, routed, with the four partitions and the spine](doc/pictures/shg_top.png)
+
+The design is **not signed off**; the Status section below says what is open.
+
+## Targets and results
+
+Figures come from commit 0ed789a's RTL and a997bff's flow (the partition's from its sign-off run and group reruns, the top's from a sign-off run of the layout and timing groups), and from the testbench and the project's own checks on the same commit. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+
+| Target | Specification | shg_partition | shg_top | Run |
+|---|---|---|---|---|
+| core clock, setup | 125 MHz (8.0 ns) | +0.547 ns | +0.526 ns | sign-off slack, both modes, all corners |
+| readout clock, setup | 100 MHz (10.0 ns) | | in the top's slack above | sign-off slack |
+| scan shift | 25 MHz (40 ns) | met | met | sign-off slack, mode shift |
+| hold | 50 ps uncertainty, fast corner | +0.081 ns | +0.147 ns | sign-off slack |
+| event port | 5.2 ns input and output delay | | met | sign-off sdc and slack |
+| readout port | 4.5 ns input and output delay | | met | sign-off sdc and slack |
+| throughput | 2.0 events per cycle over uniform bins | | 2.000 | testbench run workload |
+| event-to-merge latency | at most 7 cycles | | 6 edges by design; no committed measurement yet | specification, section Top pipeline |
+| outline | about 3:2, inside 7 mm2 | 1511.04 x 930.72 um | 3066.24 x 2052.54 um, 1.49, 6.29 mm2 | floorplan check |
+| utilization at start | 62% and 64% | 60.8% | **57.0% (missed)** | floorplan check |
+| channels between partitions | at most 25 um | | 24.96 um | floorplan check |
+| static IR drop | 2% per rail, 1.0% per level | 0.042% | not yet run | sign-off ir |
+| cells | 55,000 and 36,000 at most | 26,956 | 6,823 | synthesis |
+| DRC and LVS | clean | clean | not yet run | sign-off drc, lvs |
+| coverage | 90% lines and branches | 100%, 100% | not yet run | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | **83.3%**, 80% | **80%**, passed | sign-off mutants |
+| scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | scan shift check |
+| sky130 reference | netlist passes the full testbench | | 3 of 3 runs pass | make sim-sky130-netlist |
+
+
+## Building
+
+The test command is `make ci`. It runs the bench, its mutants and the sources' checks at both levels, synthesis with its equivalence proof, the layout flow of both levels to detailed routing, the early sign-off on each placed layout, the floorplan and scan target check, the sign-off layout and timing checks on the routed partition, and the equivalence of the last netlists to the RTL. It prints one line per step and closes with the count of passed and failed steps.
+
+| Target | What it builds or runs |
+|---|---|
+| `make sim` | every testbench run in the simulator (`make sim TEST=resets SEED=2` for one) |
+| `make model` | the Murphi models of the bank pipeline and the frame ordering (outside CI) |
+| `make synth` | synthesis of the partition, the top and the sky130 reference, with a table of cells and macro area |
+| `make partition-final partition-views` | the partition from floorplan to GDS, and its LEF and timing views |
+| `make top-route` | the top from floorplan to detailed routing |
+| `make check-floorplan` | the floorplan and scan targets of both placed levels |
+| `make eq-final` | the last netlist of each level proved equal to the RTL |
+| `make sim-sky130-netlist` | the full testbench on the sky130 reference netlist |
+| `make signoff` | every level rebuilt to GDS, the sign-off command at each level and the project's own checks (outside CI) |
+
+Each stage writes its database under `build/`, and is redone only when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: `signoff run signoff/shg_partition.toml` and then `signoff run signoff/shg_top.toml`. Synthesis, the router, the simulator and the equivalence checker, with their versions and the step each one runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures, KLayout merges the GDS, and Verilator, Yosys and the PDK's models serve the sign-off command. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
+
+## Documents
+
+- [Specification](doc/specification.rst): the design, its floorplan and clocking, and the sizes and margins derived
+- [Interface](doc/interface.rst): ports, registers, word and record formats, and the order rules, enough to verify from
+- [Integration notes](doc/integration.rst): outline, pins, power, clocks, resets and the hand-off views
+- [Design review](doc/design_review.rst): the review cases, their fixes and the runs that cover them
+- [Runs](runs/README.md): the table of layout and sign-off runs and a record of each run that decided something
+- [Kits](doc/kits.rst): cells and macro area on IHP and sky130, and the sky130 reference's testbench results
+
+## Status
+
+The design is not signed off. What stands:
+
+- Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; the partition's first whole sign-off run, whose DRC, electrical and gate-level failures were fixed.
+- Open, each listed in `signoff/pending`: the mutation score at both levels (83.3% and 80% against 85%), the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
+- Not yet done: a whole sign-off run of the top on the current layout (a first one ran on the layout before the last RTL change), flat timing across both levels, the TopMetal2 spacing check, the IR drop added over both levels, the top's LEF and Liberty views for integration, and RTL freeze.
+
+The RTL is not frozen. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.
