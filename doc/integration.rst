@@ -66,7 +66,7 @@ The supply pins VDD and VSS are the vertical TopMetal1 straps of the top level. 
    * - Item
      - Value
    * - strap pitch of VDD (and of VSS)
-     - to be measured
+     - 76.80 um, TopMetal1 straps 3.2 um wide, the first VDD strap 25.92 um from the west edge of the R0 partition and VSS half a pitch further
    * - static IR drop, top level, from the TopMetal2 feed points
      - at most 1.0% of the supply
    * - static IR drop, each partition, from its TopMetal1 pins
@@ -169,15 +169,15 @@ The block is full scan, with clock gates opened by test_mode. It has 28 chains w
    * - 6p to 6p+5
      - partition p (0 to 3)
      - clk_core
-     - to be measured
+     - 697, 697, 696, 697, 697, 696
    * - 24 to 26
      - top level
      - clk_core
-     - to be measured
+     - 597 each
    * - 27
      - top level
      - clk_rdo
-     - to be measured
+     - 301
 
 Chain n runs from scan_in[n] to scan_out[n]. All scan pins are on the west edge, including those of chain 27, whose registers lie at the east end of the spine. No chain is longer than about 1,000 flops.
 
