@@ -34,6 +34,7 @@ sim-random-start:
 
 # the build that sign-off makes of the bench
 $(SIM_BUILD)/verilator/shg_tb: $(SIM_SOURCES) tb/shg_tb.f tb/shg_tb_pkg.sv tb/shg_tb.sv
+	@mkdir -p $(SIM_BUILD)
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --top-module shg_tb -j 4 \
 	  --Mdir $(SIM_BUILD)/verilator -o shg_tb $(SIM_SOURCES) -f tb/shg_tb.f > $(SIM_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 30 $(SIM_BUILD)/verilator.log; exit 1)

@@ -14,6 +14,16 @@ module shg_tb;
   // beats that may still be taken after a configuration word or marker before evt_ready falls
   localparam int BEATS_AFTER_HOLD = 1;
 
+  // clk_rdo cycles from the header's beat to the last residual beat with the board always ready, at the
+  // specification's one record a cycle, plus the wait for the first residuals behind the header
+  localparam int DUMP_CYCLE_LIMIT = 2 * RESIDUAL_BEATS + 64;
+
+  // phase of the first row of each carry storm round, in clk_core cycles from the core reset
+  localparam int STORM_PHASE = 0;
+
+  // saturating bursts on each bank in the workload
+  localparam int ENTRY_BURSTS = 32;
+
   logic clk_core = 1'b0;
   logic clk_rdo = 1'b0;
   logic rst_core_n = 1'b1;
@@ -182,13 +192,36 @@ module shg_tb;
 
   bit core_window = 1'b0;
   int core_window_edges = 0;
+  bit dump_timed = 1'b0;
+  longint unsigned header_cycle;
+  int dumps_timed = 0;
+  longint unsigned slowest_dump = 0;
 
   always @(posedge clk_rdo) begin
     rdo_cycles++;
     if (checking) begin
+      if (rdo_ready !== 1'b1 || !rst_rdo_n || !rst_core_n) dump_timed = 1'b0;
+
       if (rdo_valid === 1'b1 && rdo_ready === 1'b1) begin
+        int state_before;
+        state_before = readout.state;
         if ($isunknown(rdo_data)) report.fail("rdo_data is unknown in a beat");
         else readout.beat(rdo_data);
+
+        // dump rate
+        if (state_before == shg_checker::IDLE && readout.state == shg_checker::DUMP) begin
+          header_cycle = rdo_cycles;
+          dump_timed = 1'b1;
+        end else if (state_before == shg_checker::DUMP && readout.state != shg_checker::DUMP && dump_timed) begin
+          longint unsigned length;
+          length = rdo_cycles - header_cycle;
+          dumps_timed++;
+          if (length > slowest_dump) slowest_dump = length;
+          if (length > DUMP_CYCLE_LIMIT)
+            report.fail($sformatf("frame %0d took %0d clk_rdo cycles from header to last residual with rdo_ready high",
+                                  readout.frame.number, length));
+          dump_timed = 1'b0;
+        end
       end
 
       if ((!rst_rdo_n || (!rst_core_n && !core_window)) && rdo_valid !== 1'b0)
@@ -230,9 +263,12 @@ module shg_tb;
     end
   end
 
+  longint unsigned release_cycle = 0;
+
   always @(posedge rst_core_n) begin
     init_pending = 1'b1;
     init_cycles = 0;
+    release_cycle = core_cycles;
   end
 
   always @(negedge rst_rdo_n) begin
@@ -437,6 +473,9 @@ module shg_tb;
     $display("FIGURE workload_to_ns %0.0f", $realtime);
 
     push_word_kinds();
+    push_entry_sweep(ENTRY_BURSTS);
+    push_carry_storm();
+    push_full_residuals();
 
     // the marker in lane 1 of the burst keeps its lane 0 event in the frame
     push(2'b11, stimulus.bin_word(quarter, stimulus.uniform_index()), next_marker());
@@ -725,6 +764,125 @@ module shg_tb;
     ready_percent = 97;
   endtask
 
+  // new words keep one bank's buffer full, so a new word hit by both lanes takes the entry that the oldest
+  // one frees and saturates there, and over the bursts that entry moves through the buffer
+  task automatic push_entry_sweep(int bursts);
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        repeat (7) push_new_words(partition, bank);
+        repeat (bursts) begin
+          int hot = counter_index(partition, bank, rng.below(510), rng.below(8));
+          repeat (5) begin
+            bit [31:0] lane0 = stimulus.bin_word(quarter, hot);
+            bit [31:0] lane1 = stimulus.bin_word(quarter, counter_index(partition, bank, rng.below(510), rng.below(8)));
+            push(2'b11, lane0, stimulus.bin_word(quarter, hot));
+            push(2'b11, stimulus.bin_word(quarter, hot), lane1);
+          end
+          repeat (2 + rng.below(3)) push_new_words(partition, bank);
+        end
+      end
+    end
+  endtask
+
+  task automatic push_new_words(int partition, int bank);
+    bit [31:0] lane0 = stimulus.bin_word(quarter, counter_index(partition, bank, rng.below(510), rng.below(8)));
+    push(2'b11, lane0, stimulus.bin_word(quarter, counter_index(partition, bank, rng.below(510), rng.below(8))));
+  endtask
+
+  // events that bring each listed counter to the given residual, spread over banks so no buffer fills
+  task automatic push_residuals(int indices[$], int target);
+    shg_frame frame;
+    int need[$];
+    bit [31:0] words[$];
+    int most = 0;
+
+    drain_slots();
+    frame = model.list.current();
+    foreach (indices[i]) begin
+      need.push_back((target - int'(frame.count[indices[i]] % 256) + 256) % 256);
+      if (need[i] > most) most = need[i];
+    end
+    for (int round = 0; round < most; round++)
+      foreach (indices[i]) if (need[i] > round) words.push_back(stimulus.bin_word(quarter, indices[i]));
+    while (words.size() > 1) begin
+      bit [31:0] lane0 = words.pop_front();
+      push(2'b11, lane0, words.pop_front());
+    end
+    if (words.size() > 0) push(2'b01, words.pop_front(), 32'd0);
+  endtask
+
+  // one word of every bank ends the frame with 255 in four counters, those of the first residual record in
+  // half the banks and of the second in the others, so every bit of each bank's record path is seen set
+  task automatic push_full_residuals();
+    int indices[$];
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int word = rng.below(510);
+        int first = 4 * ((partition + bank) % 2);
+        for (int counter = first; counter < first + 4; counter++)
+          indices.push_back(counter_index(partition, bank, word, counter));
+      end
+    end
+    push_residuals(indices, 255);
+  endtask
+
+  // three banks of a partition carry at one read and two of them again at the next, so one bank pushes a
+  // carry just as its last one leaves and another holds one in its second register for a cycle
+  // each round moves the record port's round robin on by three banks, so four rounds give both places to
+  // every bank
+  task automatic push_carry_storm();
+    int lone[4];
+    int wraps[4][4][5];
+    int used[4][4];
+    int indices[$];
+    for (int partition = 0; partition < 4; partition++) begin
+      lone[partition] = counter_index(partition, 0, rng.below(510), rng.below(8));
+      indices.push_back(lone[partition]);
+      for (int bank = 0; bank < 4; bank++) begin
+        int word = 5 * rng.below(101);
+        used[partition][bank] = 0;
+        for (int wrap = 0; wrap < 5; wrap++) begin
+          wraps[partition][bank][wrap] = counter_index(partition, bank, word + wrap, rng.below(8));
+          indices.push_back(wraps[partition][bank][wrap]);
+        end
+      end
+    end
+    push_residuals(indices, 255);
+    drain_slots();
+    core_cycles_wait(50);
+
+    // a lone carry, so the round robin starts after bank 0
+    for (int partition = 0; partition < 4; partition++) push(2'b01, stimulus.bin_word(quarter, lone[partition]), 32'd0);
+    drain_slots();
+    core_cycles_wait(50);
+
+    for (int round = 0; round < 4; round++) begin
+      int first = (3 * round + 1) % 4;
+      int second = (3 * round + 2) % 4;
+      int third = (3 * round + 3) % 4;
+
+      // the banks read at every second edge from the core reset, and the first two rows must reach one read
+      @(posedge clk_core);
+      #1;
+      if ((core_cycles - release_cycle) % 2 != STORM_PHASE) @(posedge clk_core);
+
+      for (int partition = 0; partition < 4; partition++) begin
+        int banks[5] = '{first, second, third, third, second};
+        bit [31:0] words[5];
+        foreach (banks[i]) begin
+          words[i] = stimulus.bin_word(quarter, wraps[partition][banks[i]][used[partition][banks[i]]]);
+          used[partition][banks[i]]++;
+        end
+        push(2'b11, words[0], words[1]);
+        push(2'b11, words[2], words[3]);
+        push(2'b01, words[4], 32'd0);
+        push(2'b00, 32'd0, 32'd0);
+      end
+      drain_slots();
+      core_cycles_wait(50);
+    end
+  endtask
+
   task automatic wait_checked(int frames);
     while (readout.frames_checked < frames) @(posedge clk_rdo);
   endtask
@@ -802,6 +960,10 @@ module shg_tb;
     push(2'b11, hot_or_uniform(hot, 60), next_marker());
     push(2'b11, next_marker(), stimulus.bin_word(quarter, empty_index));
     push_traffic(200, 60, hot);
+
+    // the board slows below the queue's read rate near the end of the dump, so the trailer waits for room
+    wait_dump(RESIDUAL_BEATS - 200);
+    ready_percent = 10;
 
     // a readout reset inside the empty frame's dump, past the word of the held event
     wait_checked(checked + 1);
@@ -912,6 +1074,8 @@ module shg_tb;
     $display("SUMMARY initialisation took at most %0d clk_core cycles after rst_core_n rose", init_longest);
     if (early_beats > 0)
       $display("SUMMARY %0d beats were taken while a configuration word or marker held the stream", early_beats);
+    if (dumps_timed > 0)
+      $display("SUMMARY %0d dumps timed with rdo_ready high, the longest %0d clk_rdo cycles", dumps_timed, slowest_dump);
     $display("FIGURE cycles %0d", core_cycles);
     if (report.errors == 0) begin
       $display("BENCH PASS");
