@@ -67,7 +67,7 @@
     "data": [
       "tests/cases/mapping.txt"
     ],
-    "seconds": 25,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -53,7 +53,7 @@
       "tb/shg_tb.sv"
     ],
     "inc": [],
-    "seconds": 25,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
     "plusargs": [

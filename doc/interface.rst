@@ -353,7 +353,7 @@ Lane words take effect in their order on the stream: lane 0 before lane 1 of one
 - Configuration write and lookup. A table write is seen by every later event and by no earlier one, in both lanes. A quarter write is seen by every later event and by no earlier one.
 - Marker and event in one beat. An event in lane 1 behind a marker in lane 0 belongs to the next frame, and an event in lane 0 ahead of a marker in lane 1 belongs to the current frame.
 - Two markers close together. Each marker ends a frame, so a frame may be empty, in which case its residuals are all zero.
-- Configuration words and markers hold the stream. After such a word is taken, at most one more beat is taken before evt_ready falls. From a marker, evt_ready stays low until the frame's last trailer record has been written into the carry queue. A dump moves 16,393 records (header, residuals and trailer) at one per clk_rdo cycle, and at most 256 of them can still wait in the queue when the trailer is written, so a frame holds evt_ready low for at least 16,137 clk_rdo cycles, about 161 us.
+- Configuration words and markers hold the stream. After such a word is taken, at most one more beat is taken before evt_ready falls. From a marker, evt_ready stays low until the frame's last trailer record has been written into the carry queue. While rdo_ready stays high, the readout gives one record per clk_rdo cycle, so a frame's 8,192 residual beats follow its header within 16,448 clk_rdo cycles. A dump moves 16,393 records (header, residuals and trailer) at that rate, and at most 256 of them can still wait in the queue when the trailer is written, so a frame holds evt_ready low for at least 16,137 clk_rdo cycles, about 161 us.
 
 Throughput
 ----------
@@ -485,7 +485,7 @@ Each partition instance u_partition0 to u_partition3 of shg_partition has these 
    * - drain_ack
      - out
      - 1
-     - one-cycle answer, once that is done after the request
+     - one-cycle answer, once that is done after the request, for every increment presented before or with the request
    * - dump_req
      - in
      - 1
