@@ -26,8 +26,8 @@ Figures come from commit 0ed789a's RTL and a997bff's flow (the partition's from 
 | static IR drop | 2% per rail, 1.0% per level | 0.042% | not yet run | sign-off ir |
 | cells | 55,000 and 36,000 at most | 26,956 | 6,823 | synthesis |
 | DRC and LVS | clean | clean | not yet run | sign-off drc, lvs |
-| coverage | 90% lines and branches | 100%, 100% | not yet run | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | **83.3%**, 80% | **80%**, passed | sign-off mutants |
+| coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | 86.7%, 90% | sign-off mutants |
 | scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | scan shift check |
 | sky130 reference | netlist passes the full testbench | | 3 of 3 runs pass | make sim-sky130-netlist |
 
@@ -68,7 +68,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 The design is not signed off. What stands:
 
 - Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; the partition's first whole sign-off run, whose DRC, electrical and gate-level failures were fixed.
-- Open, each listed in `signoff/pending`: the mutation score at both levels (83.3% and 80% against 85%), the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
+- Open, each listed in `signoff/pending`: the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
 - Not yet done: a whole sign-off run of the top on the current layout (a first one ran on the layout before the last RTL change), flat timing across both levels, the TopMetal2 spacing check, the IR drop added over both levels, the top's LEF and Liberty views for integration, and RTL freeze.
 
 The RTL is not frozen. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.
