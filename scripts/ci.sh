@@ -65,11 +65,16 @@ step floorplan make check-floorplan check-floorplan-selftest
 # scan shift through every chain, and no unknown control output after reset
 step scan-shift make THREADS="$threads" check-scan-shift check-scan-shift-selftest
 step four-state make THREADS="$threads" check-xprop check-xprop-selftest
+step latency make THREADS="$threads" check-latency check-latency-selftest
 
 # the routed layout: unconstrained ends, stray constraints, macros, supplies,
 # unrouted nets, router rules and slack, against signoff/pending
 step layout-partition signoff_layout shg_partition
 step layout-top signoff_layout shg_top
+
+# timing of both levels linked flat, and the TopMetal2 spacing rule on both GDS files
+step flat-timing make THREADS="$threads" check-flat-timing check-flat-timing-selftest
+step topmetal2 make check-tm2 check-tm2-selftest
 
 
 # the last netlist of the flow against the RTL
