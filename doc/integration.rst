@@ -109,11 +109,13 @@ The event-port budgets count from the mean clock arrival at the top's registers.
      - slow corner
      - fast corner
    * - clk_core
-     - to be measured
+     - 2.535 ns (2.211 ns over all registers, partitions included)
      - to be measured
    * - clk_rdo
      - to be measured
      - to be measured
+
+The clk_core figures come from the project's flat timing check (``make check-flat-timing``) on the routed layout of both levels.
 
 Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
 

@@ -19,7 +19,9 @@ Figures come from commit 0ed789a's RTL and a997bff's flow (the partition's from 
 | event port | 5.2 ns input and output delay | | met | sign-off sdc and slack |
 | readout port | 4.5 ns input and output delay | | met | sign-off sdc and slack |
 | throughput | 2.0 events per cycle over uniform bins | | 2.000 | testbench run workload |
-| event-to-merge latency | at most 7 cycles | | 6 edges by design; no committed measurement yet | specification, section Top pipeline |
+| event-to-merge latency | at most 7 cycles | | 6 cycles | make check-latency |
+| flat timing over both levels | no negative slack | | setup +0.533 ns, hold +0.057 ns | make check-flat-timing |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 shape | no TopMetal2 shape | make check-tm2 |
 | outline | about 3:2, inside 7 mm2 | 1511.04 x 930.72 um | 3066.24 x 2052.54 um, 1.49, 6.29 mm2 | floorplan check |
 | utilization at start | 62% and 64% | 60.8% | **57.0% (missed)** | floorplan check |
 | channels between partitions | at most 25 um | | 24.96 um | floorplan check |
@@ -69,6 +71,6 @@ The design is not signed off. What stands:
 
 - Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; the partition's first whole sign-off run, whose DRC, electrical and gate-level failures were fixed.
 - Open, each listed in `signoff/pending`: the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
-- Not yet done: a whole sign-off run of the top on the current layout (a first one ran on the layout before the last RTL change), flat timing across both levels, the TopMetal2 spacing check, the IR drop added over both levels, the top's LEF and Liberty views for integration, and RTL freeze.
+- Not yet done: a whole sign-off run of the top on the current layout (a first one ran on the layout before the last RTL change, and its DRC had not ended when this README was written), hence the top's IR drop, DRC, LVS and the IR drop added over both levels; the top's LEF and Liberty views for integration; the sign-off record of both levels; and RTL freeze.
 
 The RTL is not frozen. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.
