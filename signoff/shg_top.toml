@@ -39,6 +39,32 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# clock-domain crossings, as the specification, section Resets, describes them
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_reset.u_sync.q", "u_reset.u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rdo_n"]
+to = ["u_reset.u_rdo_reset.u_sync.q", "u_reset.u_rdo_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the readout reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_running", "u_reset.core_stop_flag", "u_reset.rdo_running", "u_reset.rdo_stop_flag"]
+modes = ["func"]
+reason = "the carry queue's stop and clear handshake: each side's reset and stopped states, registered in their own clock, cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue_read.read_gray", "u_queue_write.write_gray"]
+reason = "Gray-coded pointers of the carry queue, one bit changing a step, through two-flop synchronizers"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
