@@ -42,28 +42,53 @@ global_connect
 detailed_placement
 puts "antenna diodes at the partitions: $diodes"
 
-# a buffer on each input port whose net still meets anything else, a partition pin or
-# an antenna diode included, so that every port drives exactly one buffer
+# a buffer at each port whose net still meets anything but buffers, a partition pin or
+# an antenna diode included, so that every port sees exactly one buffer
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+  set direction [$bterm getIoType]
+  if {$direction ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
     continue
   }
   set bare 0
-  foreach load [$net getITerms] {
-    set master [[$load getInst] getMaster]
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
     if {[$master isBlock] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
       set bare 1
     }
   }
-  if {$bare} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
-    incr port_buffers
+  if {!$bare} {
+    continue
   }
+  incr port_buffers
+  if {$direction eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    continue
+  }
+
+  # the driver of an output and the logic inside that reads it move to a net of their
+  # own, and the port keeps its net, which the netlist names after it, with the new
+  # buffer as its only pin
+  set inner [odb::dbNet_create $block output_port_net_$port_buffers]
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $inner
+  }
+  set buffer [odb::dbInst_create $block $buffer_master output_port_buffer_$port_buffers]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 global_connect
+detailed_placement
 puts "port buffers: $port_buffers"
 
 # the diodes and port buffers add loads, so the electrical limits are repaired again
