@@ -25,9 +25,9 @@ Figures come from commit 0ed789a's RTL and a997bff's flow (the partition's from 
 | outline | about 3:2, inside 7 mm2 | 1511.04 x 930.72 um | 3066.24 x 2052.54 um, 1.49, 6.29 mm2 | floorplan check |
 | utilization at start | 62% and 64% | 60.8% | **57.0% (missed)** | floorplan check |
 | channels between partitions | at most 25 um | | 24.96 um | floorplan check |
-| static IR drop | 2% per rail, 1.0% per level | 0.042% | not yet run | sign-off ir |
+| static IR drop | 2% per rail, 1.0% per level | 0.042% | 0.069% (first whole run); 0.114% summed over both levels | sign-off ir, make check-ir-sum |
 | cells | 55,000 and 36,000 at most | 26,956 | 6,823 | synthesis |
-| DRC and LVS | clean | clean | not yet run | sign-off drc, lvs |
+| DRC and LVS | clean | clean | not finished (listed in signoff/pending) | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | 86.7%, 90% | sign-off mutants |
 | scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | scan shift check |
@@ -70,7 +70,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 The design is not signed off. What stands:
 
 - Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; the partition's first whole sign-off run, whose DRC, electrical and gate-level failures were fixed.
-- Open, each listed in `signoff/pending`: the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
-- Not yet done: a whole sign-off run of the top on the current layout (a first one ran on the layout before the last RTL change, and its DRC had not ended when this README was written), hence the top's IR drop, DRC, LVS and the IR drop added over both levels; the top's LEF and Liberty views for integration; the sign-off record of both levels; and RTL freeze.
+- Open, each listed in `signoff/pending`: the top's DRC, LVS, levels and record items, the top's start utilization (57% against 64%, set by the carry queue's height), and the partition's sign-off record, written only by a whole run with `--record`.
+- Not yet done: a whole sign-off run of the top on the current layout. The first whole run (run record First sign-off of the top) passed 25 checks, among them slack, clocks, routing, antenna, power (8.80 mW) and IR drop (0.069%); its crossings and electrical failures are fixed and pass in group reruns, while its DRC was killed before it ended and its LVS and levels wait for a whole partition run on the partition's current GDS. Also not done: the top's LEF and Liberty views for integration, the sign-off record of both levels, and RTL freeze.
 
 The RTL is not frozen. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.

@@ -8,6 +8,7 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 2 | shg_partition | d366c48 | detailed route | +0.448 | 0 | +0.053 | 0 | 0 | 33,181 | 549,065 |
 | 3 | shg_top | c0fce0c | detailed route, spine 168.4 um | +0.391 | 0 | +0.046 | 0 | 0 | 11,853 | 223,570 |
 | 4 | shg_partition | 0f782e4 | GDS, first whole sign-off, then group reruns after the fixes | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
+| 6 | shg_top | c0fce0c and the final stage then in the working tree | GDS, first whole sign-off (layout before the last RTL change) | +0.494 | 0 | +0.121 | 0 | 0 | | |
 | 5 | shg_top | a997bff | GDS, sign-off layout and timing groups | +0.526 | 0 | +0.147 | 0 | 0 | 11,673 | 220,134 |
 
 Runs 4 and 5 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
@@ -16,4 +17,5 @@ Records of the runs that decided something:
 
 - [shg_partition/channel_regions.rst](shg_partition/channel_regions.rst): the channels between the banks are fenced to their own read-modify-write datapath (runs 1 and 2)
 - [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization (run 3)
+- [shg_top/first_signoff.rst](shg_top/first_signoff.rst): the top's first whole sign-off, its failures and what could not finish (run 6)
 - [shg_partition/first_signoff.rst](shg_partition/first_signoff.rst): the partition's first whole sign-off, its DRC, electrical and gate-level failures and their fixes (run 4)
