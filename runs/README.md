@@ -8,8 +8,8 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 2 | shg_partition | d366c48 | detailed route | +0.448 | 0 | +0.053 | 0 | 0 | 33,181 | 549,065 |
 | 3 | shg_top | c0fce0c | detailed route, spine 168.4 um | +0.391 | 0 | +0.046 | 0 | 0 | 11,853 | 223,570 |
 | 4 | shg_partition | 0f782e4 | GDS, first whole sign-off, then group reruns after the fixes | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
-| 6 | shg_top | c0fce0c and the final stage then in the working tree | GDS, first whole sign-off (layout before the last RTL change) | +0.494 | 0 | +0.121 | 0 | 0 | | |
 | 5 | shg_top | a997bff | GDS, sign-off layout and timing groups | +0.526 | 0 | +0.147 | 0 | 0 | 11,673 | 220,134 |
+| 6 | shg_top | a997bff, before its last fixes | GDS, first whole sign-off (layout before the last RTL change) | +0.494 | 0 | +0.121 | 0 | 0 | | |
 
 Runs 4 and 5 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
 
