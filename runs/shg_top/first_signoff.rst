@@ -69,15 +69,43 @@ The rerun was ``signoff run signoff/shg_top.toml --only electrical,slack --out b
 Open items
 ----------
 
-The crossings check lists the two reset inputs into their synchronisers, the carry queue's Gray pointers into their two-flop synchronisers in both directions and the reset handshake flags between the domains. These are the schemes of the specification, and the command's draft names them as ``synchroniser`` and ``reset``. The ``[[crossing]]`` entries belong in the sign-off configuration, which the layout flow does not change.
+The crossings check listed the two reset inputs into their synchronizers, the carry queue's Gray pointers into their two-flop synchronizers in both directions and the reset handshake flags between the domains. These are the schemes of the specification. The ``[[crossing]]`` entries have since been added to the sign-off configuration, and ``--only crossings --out build/signoff/top_crossings`` passes with 6 of 6 items on the current layout.
 
 The partition has no whole run that passed DRC and LVS on its current GDS. The top therefore cannot take it as a black box, so lvs cannot judge its inside and levels fails. DRC reads it flat, down to the kit's 512x64 SRAMs in it. Of the deck parts that finished in the first run, the back-end part gave 21,544 markers (M2.b 5,160 and ``metal1_pin_Offgrid`` 16,384), and every one lies inside those 16 SRAMs. The front-end part, the wells and five of the six parts of the extra rules gave none. The sixth part, which holds the extra front-end rules (Activ, contact, gate, well, seal ring and pad rules), was stopped by the kernel's out-of-memory killer at 16.5 GB while three other parts ran beside it.
 
-DRC_RERUN
+DRC was run again alone on the current layout (``--only drc --out build/signoff/top_drc -j 8``, 2 h 56 min). Every part of the deck finished this time, the front-end part of the extra rules at up to 17.5 GB. The result::
+
+    FAIL  drc          3 of 5 items passed, 10586 s
+            fail rule/M2.b: 5152 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+            fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid'
+
+The command counts 5,152 M2.b markers where the deck's report holds 5,160, because a marker on a tile line can count twice. Every marker again lies inside the 16 kit SRAMs of the partitions, and no other rule fails, so the top's own drawing is clean. Both rules stand in ``signoff/pending`` until a whole partition run passes DRC and LVS on its current GDS, after which the top reads the partition as a black box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DRC
+     - First run
+     - Rerun
+   * - layout
+     - 11:31
+     - 14:33, port buffers
+   * - deck parts finished
+     - 8 of 9
+     - 9 of 9
+   * - M2.b markers in the deck's report
+     - 5,160
+     - 5,160
+   * - metal1_pin_Offgrid markers
+     - 16,384
+     - 16,384
+   * - markers outside the kit SRAMs
+     - 0
+     - 0
 
 The record check needs a row in ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
 
 Not checked
 -----------
 
-The top has not had a whole run on its current layout and RTL. The bench, coverage, mutants, gate-level simulation, rtl, power and IR drop results above are from the RTL of 11:44 and the layout of 11:31. Density was not checked. The utilization miss (57% at the floorplan against the specification's 64%) is the project's own target and stays in ``signoff/pending``.
+The top has not had a whole run on its current layout and RTL. On the current layout only electrical, slack, routing, antenna, equiv, structure, lvs, crossings and drc were run. The bench, coverage, mutants, gate-level simulation, rtl, power, IR drop, clocks and the timing constraint checks above are from the RTL of 11:44 and the layout of 11:31. The partition's inside is judged by neither DRC as a black box nor LVS, and the levels check waits for a whole partition run on its current GDS. Density was not checked. The utilization miss (57% at the floorplan against the specification's 64%) is the project's own target and stays in ``signoff/pending``.
