@@ -186,7 +186,7 @@ Chain n runs from scan_in[n] to scan_out[n]. All scan pins are on the west edge,
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the signed-off layout of the top, with the partitions inside it.
+``make views`` builds the hand-off views of both levels from their final layouts into ``build/views``. Each Liberty view is written in a session that reads only its own corner's libraries, from the constraints without the driving cell, so that no other corner's delays and no input driver are counted into its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +197,13 @@ Hand-off views
    * - GDS
      - the merged layout of the top and its four partitions, SRAMs included
    * - LEF
-     - outline, signal pins, TopMetal1 supply straps, and obstructions on Metal1 to TopMetal1
+     - outline, signal pins, TopMetal1 supply straps, obstructions over the whole outline on Metal1 to Metal5, and on TopMetal1 everywhere outside the supply straps, so that the level above reaches the straps from TopMetal2
    * - Liberty
      - one timing view for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), in the functional mode
    * - netlist
-     - the final Verilog netlist of the top, with the partitions as modules
+     - the final Verilog netlists of the top, in which the partitions are instances of one cell, and of the partition
    * - SPEF
-     - parasitics for each corner, the partitions included
+     - parasitics of each level's own wiring, one file for the top and one for the partition, extracted with the kit's rules, which are nominal only and have no corners
    * - SDC
      - the constraints for the functional and shift modes, with the port budgets above
 

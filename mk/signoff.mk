@@ -17,11 +17,12 @@ signoff-top: signoff-partition
 own-checks:
 	$(MAKE) THREADS=$(THREADS) check-floorplan check-scan-shift check-xprop check-latency check-flat-timing check-tm2 check-ir-sum eq-final
 
-# hand-off views of the partition, for the top and for chip integration
-views: partition-final partition-views top-final
+# hand-off views of both levels, for chip integration
+views: partition-final partition-views top-final top-views
 	mkdir -p $(BUILD)/views
 	cp $(BUILD)/shg_partition/final/shg_partition.gds $(BUILD)/shg_partition/final/shg_partition.v \
 	   $(BUILD)/shg_partition/final/shg_partition.spef $(BUILD)/shg_partition/views/shg_partition.lef \
 	   $(BUILD)/shg_partition/views/shg_partition_*.lib $(BUILD)/views/
-	cp $(BUILD)/shg_top/final/shg_top.gds $(BUILD)/shg_top/final/shg_top.v $(BUILD)/views/
+	cp $(BUILD)/shg_top/final/shg_top.gds $(BUILD)/shg_top/views/shg_top.v $(BUILD)/shg_top/views/shg_top.spef \
+	   $(BUILD)/shg_top/views/shg_top.lef $(BUILD)/shg_top/views/shg_top_*.lib $(BUILD)/views/
 	cp constraints/shg_top.func.sdc constraints/shg_top.shift.sdc constraints/shg_top.ports.sdc $(BUILD)/views/
