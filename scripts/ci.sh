@@ -31,7 +31,7 @@ step() {
 
 signoff_function() {
     local level=$1
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_${level}_function -j "$threads"
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_${level}_function -j "$threads"
 }
 
 signoff_early() {
@@ -46,7 +46,7 @@ signoff_layout() {
         --out build/signoff/ci_${level}_layout -j "$threads"
 }
 
-# the bench, its mutants and the sources' description
+# the bench, its line and branch coverage, its mutants and the sources' description
 step function-partition signoff_function shg_partition
 step function-top signoff_function shg_top
 
@@ -55,7 +55,7 @@ step synthesis make THREADS="$threads" synth-partition synth-top eq-partition eq
 
 # the layout flow at full size, as far as each level goes
 step flow-partition make THREADS="$threads" partition-final partition-views
-step flow-top make THREADS="$threads" top-final
+step flow-top make THREADS="$threads" top-final top-views
 
 # constraints and placement before routing, and the floorplan and scan targets
 step early-partition signoff_early shg_partition build/shg_partition/place/place.def
