@@ -312,7 +312,7 @@ Floorplan
     | (column) | SW logic       | ch | SE logic       | (column) |
     +----------+----------------+----+----------------+----------+
 
-The first die outline is about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. It is fixed at RTL freeze from the measured utilization.
+The first die outline was about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. At RTL freeze it is fixed from the measured utilization at 3066.24 x 2052.54 um, or 6,293,580 um2 (ratio 1.494), as derived in the section Sizes and margins.
 
 Partitions
 ~~~~~~~~~~
@@ -490,6 +490,8 @@ The first synthesis (IHP slow corner, ``make synth``) gives 15.6 um2 a cell in t
      - 3066.24 x 2052.54 um, 6.29 mm2
 
 The top is about a third of its estimate, so the spine's height is set by the carry queue and not by its cells, and the top starts at 57% against the specification's 64%. The run record Height of the spine gives the trials.
+
+This outline is fixed at RTL freeze. The die is 3066.24 x 2052.54 um, or 6,293,580 um2 inside the 7 mm2 slot, with a ratio of 1.494. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 168.4 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
 
 Port budgets
 ~~~~~~~~~~~~
