@@ -7,3 +7,6 @@ SIM_TOP = --top
 
 # the design starts from random two-state contents, at plain pace
 SIM_RANDOM_START = --two-state=random:$(SEED) --two-state-module shg_top
+
+# one build thread, because an uncapped build ran eight at once
+SIM_BUILD_CAP = --build-threads 1
