@@ -557,9 +557,11 @@ Round trips
    * - credit
      - partition output flop 1 + top FIFO write 1 + pop 1 + credit flop 1 + partition input register 1 + credit counter 1
      - 6 cycles
-     - to be measured
+     - 5 cycles
 
 A beat gives at most one row to a partition. In the RTL, four beats can still be taken while room is high, two wait in the skid and four are in S1 to S4, so ten rows can arrive after room falls. Room is therefore high while the partition holds at most seven rows, counting its head register, the 16 rows of ``INPUT_ROWS`` and its input register. A ``TOP_RECORD_DEPTH`` of 8 covers the credit round trip, so a partition can send one record per cycle.
+
+In the RTL the arbiter pops a record in the cycle after its write, and the FIFO registers the credit at that same edge, so the pop and the credit flop take one cycle between them. A record on the partition's output in cycle n has its credit back in the counter in cycle n + 4, and that credit can carry the next record in cycle n + 5. ``make check-credit`` measures this loop and the record rate of a partition's dump. Partition 0's dump sends 1,254 records at 1.000 records per cycle with no cycle in which a record waits for a credit, so three credits are spare. The check fails when the loop exceeds the 8 credits or a record waits for one.
 
 Bank load and dump time
 ~~~~~~~~~~~~~~~~~~~~~~~

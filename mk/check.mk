@@ -88,3 +88,20 @@ check-floorplan-selftest: $(CHECK_CHAINS)
 	  done; \
 	done; \
 	exit $$status
+
+# credit round trip of the record path against the specification's TOP_RECORD_DEPTH of 8,
+# and records held back for want of a credit while the top drains at full rate
+CREDIT_BUILD := $(BUILD)/work/credit
+
+.PHONY: check-credit check-credit-selftest
+
+check-credit check-credit-selftest: SIM_THREADS = 2
+CREDIT_ENVIRONMENT = PDK_ROOT=$(PDK_ROOT) CREDIT_BUILD=$(CREDIT_BUILD) CREDIT_LIMIT=8 \
+  CREDIT_SIMULATE="$(SIM_RUN) $(SIM_BUILD_CAP) $(SIM_DEFINES)" CREDIT_TOP="$(SIM_TOP)" CREDIT_FILELIST="$(SIM_FILELIST)" \
+  CREDIT_RTL="$(RTL_COMMON) $(RTL_IHP)"
+
+check-credit:
+	@$(CREDIT_ENVIRONMENT) scripts/credit/run.sh check
+
+check-credit-selftest:
+	@$(CREDIT_ENVIRONMENT) scripts/credit/run.sh selftest $(sort $(wildcard tests/cases/credit/*.sed))

@@ -65,7 +65,7 @@ step floorplan make check-floorplan check-floorplan-selftest
 # scan shift through every chain, and no unknown control output after reset
 step scan-shift make THREADS="$threads" check-scan-shift check-scan-shift-selftest
 step four-state make THREADS="$threads" check-xprop check-xprop-selftest
-step latency make THREADS="$threads" check-latency check-latency-selftest
+step latency make THREADS="$threads" check-latency check-latency-selftest check-credit check-credit-selftest
 
 # the routed layout: unconstrained ends, stray constraints, macros, supplies,
 # unrouted nets, router rules and slack, against signoff/pending
