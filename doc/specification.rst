@@ -114,7 +114,7 @@ Every second cycle an entry leaves the buffer and starts a read-modify-write. Th
    * - t+1 (odd)
      - read data captured by flops at the A_DOUT pins
    * - t+2 (even)
-     - eight sums and the overflow mask registered
+     - eight sums registered, and a non-zero overflow mask loaded into a carry register
    * - t+3 (odd)
      - SRAM write of the sums
 
@@ -123,7 +123,7 @@ The SRAM reads only on even edges and writes only on odd edges, so a read and a 
 Carries
 ~~~~~~~
 
-A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose carry is not yet in a carry register. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
+A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose carry is not yet in a carry register. The mask goes into a carry register at t+2, so at a pick only a read whose sums are not yet known is counted. A carry register that leaves for the record FIFO at the pick edge counts as free, and a carry loaded at the edge of a pop takes the place that the older record leaves. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
 
 Record path and credits
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,8 +7,8 @@ const
   WRAP : 2;
 
 -- carry path
--- one register with a pick rule that looks only at the register loses a carry
--- while the record output is blocked (CARRY_REGISTERS 1, COUNT_WRAPS false)
+-- one register with a pick rule that looks only at the registers loses a carry
+-- while the record path is blocked (CARRY_REGISTERS 1, COUNT_WRAPS false)
   CARRY_REGISTERS : 2;
   COUNT_WRAPS : true;
 
@@ -42,7 +42,6 @@ type
     word : Word;
     count : array [Counter] of Pending;
     data : array [Counter] of Value;
-    mask : array [Counter] of boolean;
   end;
 
   CarryRecord : record
@@ -61,10 +60,9 @@ var
   capture_stage : Operation;
   sum_stage : Operation;
   carry : array [Slot] of CarryRecord;
-  record_out : CarryRecord;
   sram : array [Word] of array [Counter] of Value;
 
--- increments issued less WRAP for each carry bit the board has taken
+-- increments issued less WRAP for each carry bit the record path has taken
   outstanding : array [Word] of array [Counter] of Tally;
 
 -- idle values
@@ -117,17 +115,15 @@ begin
   return free;
 end;
 
-function MayStillWrap() : 0..3;
-var pending : 0..3;
+-- reads whose carry is not yet in a register
+function Unsummed() : 0..2;
+var pending : 0..2;
 begin
   pending := 0;
   if read_stage.valid then
     pending := pending + 1;
   end;
   if capture_stage.valid then
-    pending := pending + 1;
-  end;
-  if sum_stage.valid & AnyMask(sum_stage.mask) then
     pending := pending + 1;
   end;
   return pending;
@@ -151,16 +147,22 @@ begin
 end;
 
 -- drain choice at an odd edge, 0 when none
-function ChooseDrain() : 0..ENTRIES;
+-- a register that the record path takes at this edge counts as free
+function ChooseDrain(pop : boolean) : 0..ENTRIES;
 var
+  free : 0..CARRY_REGISTERS;
   allowed : boolean;
   choice : 0..ENTRIES;
   choice_saturated : boolean;
 begin
+  free := FreeCarryRegisters();
+  if pop & carry[1].valid then
+    free := free + 1;
+  end;
   if COUNT_WRAPS then
-    allowed := FreeCarryRegisters() > MayStillWrap();
+    allowed := free > Unsummed();
   else
-    allowed := FreeCarryRegisters() > 0;
+    allowed := free > 0;
   end;
   if !allowed then
     return 0;
@@ -238,20 +240,17 @@ begin
 end;
 
 -- one clock edge
-procedure Edge(next_row : Row; take : boolean);
+procedure Edge(next_row : Row; pop : boolean);
 var
-  free_before : 0..CARRY_REGISTERS;
-  out_before : boolean;
   pick : 0..ENTRIES;
   leaving : 0..ENTRIES;
   sum : 0..2 * WRAP;
+  mask : array [Counter] of boolean;
   loaded : boolean;
 begin
-  free_before := FreeCarryRegisters();
-  out_before := record_out.valid;
   pick := 0;
   if odd_edge then
-    pick := ChooseDrain();
+    pick := ChooseDrain(pop);
   end;
 
   -- coalescing buffer
@@ -265,17 +264,13 @@ begin
     end;
   end;
 
-  -- record output
-  if take & out_before then
+  -- head carry register leaves first
+  if pop & carry[1].valid then
     for c : Counter do
-      if record_out.mask[c] then
-        outstanding[record_out.word][c] := outstanding[record_out.word][c] - WRAP;
+      if carry[1].mask[c] then
+        outstanding[carry[1].word][c] := outstanding[carry[1].word][c] - WRAP;
       end;
     end;
-    ClearCarry(record_out);
-  end;
-  if !out_before & carry[1].valid then
-    record_out := carry[1];
     for s : Slot do
       if s < CARRY_REGISTERS then
         carry[s] := carry[s + 1];
@@ -290,18 +285,6 @@ begin
       for c : Counter do
         sram[sum_stage.word][c] := sum_stage.data[c];
       end;
-      -- a mask that finds every carry register full is dropped
-      if AnyMask(sum_stage.mask) & free_before > 0 then
-        loaded := false;
-        for s : Slot do
-          if !carry[s].valid & !loaded then
-            carry[s].valid := true;
-            carry[s].word := sum_stage.word;
-            carry[s].mask := sum_stage.mask;
-            loaded := true;
-          end;
-        end;
-      end;
       ClearOperation(sum_stage);
     end;
     capture_stage := read_stage;
@@ -310,13 +293,28 @@ begin
       buffer[pick].closed := true;
     end;
   else
-    -- sums and overflow mask
+    -- sums, overflow mask and carry
     if capture_stage.valid then
-      sum_stage := capture_stage;
+      sum_stage.valid := true;
+      sum_stage.word := capture_stage.word;
+      undefine sum_stage.count;
       for c : Counter do
         sum := capture_stage.data[c] + capture_stage.count[c];
-        sum_stage.mask[c] := sum >= WRAP;
+        mask[c] := sum >= WRAP;
         sum_stage.data[c] := sum % WRAP;
+      end;
+
+      -- a mask that finds every carry register full is dropped
+      if AnyMask(mask) then
+        loaded := false;
+        for s : Slot do
+          if !carry[s].valid & !loaded then
+            carry[s].valid := true;
+            carry[s].word := capture_stage.word;
+            carry[s].mask := mask;
+            loaded := true;
+          end;
+        end;
       end;
     end;
 
@@ -329,12 +327,11 @@ begin
       end;
     end;
     if leaving != 0 then
-      assert !(capture_stage.valid & capture_stage.word = buffer[leaving].word) "read of a word whose write is pending";
+      assert !(sum_stage.valid & sum_stage.word = buffer[leaving].word) "read of a word whose write is pending";
       read_stage.valid := true;
       read_stage.word := buffer[leaving].word;
       read_stage.count := buffer[leaving].count;
       read_stage.data := sram[buffer[leaving].word];
-      undefine read_stage.mask;
       for e : Entry do
         if buffer[e].valid & buffer[e].age > buffer[leaving].age then
           buffer[e].age := buffer[e].age - 1;
@@ -356,7 +353,7 @@ begin
   lane.counter := c;
 end;
 
-ruleset take : boolean do
+ruleset pop : boolean do
   rule "no new row"
     true
   ==>
@@ -364,7 +361,7 @@ ruleset take : boolean do
   begin
     ClearIncrement(row[0]);
     ClearIncrement(row[1]);
-    Edge(row, take);
+    Edge(row, pop);
   end;
 
   ruleset w : Word; c : Counter do
@@ -375,7 +372,7 @@ ruleset take : boolean do
     begin
       SetLane(row[0], w, c);
       ClearIncrement(row[1]);
-      Edge(row, take);
+      Edge(row, pop);
     end;
 
     rule "lane 1 only"
@@ -385,7 +382,7 @@ ruleset take : boolean do
     begin
       ClearIncrement(row[0]);
       SetLane(row[1], w, c);
-      Edge(row, take);
+      Edge(row, pop);
     end;
   end;
 
@@ -397,7 +394,7 @@ ruleset take : boolean do
     begin
       SetLane(row[0], w0, c0);
       SetLane(row[1], w1, c1);
-      Edge(row, take);
+      Edge(row, pop);
     end;
   end;
 end;
@@ -417,7 +414,6 @@ begin
   for s : Slot do
     ClearCarry(carry[s]);
   end;
-  ClearCarry(record_out);
   for w : Word do
     for c : Counter do
       sram[w][c] := 0;
@@ -430,7 +426,12 @@ end;
 function Held(w : Word; c : Counter) : Tally;
 var total : Tally;
 begin
-  total := sram[w][c];
+  -- a pending write stands in for the word that it replaces
+  if sum_stage.valid & sum_stage.word = w then
+    total := sum_stage.data[c];
+  else
+    total := sram[w][c];
+  end;
   for l : Lane do
     if head[l].valid & head[l].word = w & head[l].counter = c then
       total := total + 1;
@@ -447,16 +448,10 @@ begin
   if capture_stage.valid & capture_stage.word = w then
     total := total + capture_stage.count[c];
   end;
-  if sum_stage.valid & sum_stage.word = w then
-    total := total + sum_stage.count[c];
-  end;
   for s : Slot do
     if carry[s].valid & carry[s].word = w & carry[s].mask[c] then
       total := total + WRAP;
     end;
-  end;
-  if record_out.valid & record_out.word = w & record_out.mask[c] then
-    total := total + WRAP;
   end;
   return total;
 end;
@@ -487,5 +482,4 @@ liveness "pipeline can drain"
   !head[0].valid & !head[1].valid
   & (forall e : Entry do !buffer[e].valid end)
   & !read_stage.valid & !capture_stage.valid & !sum_stage.valid
-  & (forall s : Slot do !carry[s].valid end)
-  & !record_out.valid;
+  & (forall s : Slot do !carry[s].valid end);
