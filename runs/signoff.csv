@@ -1,0 +1,17 @@
+name,figure,value
+shg_partition,bench_cycles,64779
+shg_partition,bench_events_per_cycle,2
+shg_partition,bench_workload_from_ns,6972
+shg_partition,bench_workload_to_ns,46972
+shg_partition,cell_area_um2,550208
+shg_partition,core_area_um2,1.39849e+06
+shg_partition,die_area_um2,1.40636e+06
+shg_partition,excepted_endpoints,0
+shg_partition,exceptions,2
+shg_partition,hold_slack_ns,0.080926
+shg_partition,period_ns,8
+shg_partition,power_mw,11.0009
+shg_partition,setup_slack_ns,0.546616
+shg_partition,synth_cells,26956
+shg_partition,timed_endpoints,18706
+shg_partition,wire_length_um,2.10744e+06

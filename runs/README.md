@@ -10,8 +10,9 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 4 | shg_partition | 0f782e4 | GDS, first whole sign-off, then group reruns after the fixes | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 | 5 | shg_top | a997bff | GDS, sign-off layout and timing groups | +0.526 | 0 | +0.147 | 0 | 0 | 11,673 | 220,134 |
 | 6 | shg_top | a997bff, before its last fixes | GDS, first whole sign-off (layout before the last RTL change) | +0.494 | 0 | +0.121 | 0 | 0 | | |
+| 7 | shg_partition | 0f782e4 | GDS, whole sign-off with --record, then a whole run that passed | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 
-Runs 4 and 5 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
+Runs 4, 5 and 7 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
 
 Records of the runs that decided something:
 
@@ -19,3 +20,4 @@ Records of the runs that decided something:
 - [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization (run 3)
 - [shg_top/first_signoff.rst](shg_top/first_signoff.rst): the top's first whole sign-off, its failures and what could not finish (run 6)
 - [shg_partition/first_signoff.rst](shg_partition/first_signoff.rst): the partition's first whole sign-off, its DRC, electrical and gate-level failures and their fixes (run 4)
+- [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's whole sign-off on its final layout, SIGNOFF PASS (run 7)
