@@ -28,8 +28,10 @@ check-tm2-selftest:
 	@$(TM2_ENVIRONMENT) scripts/tm2_spacing/run.sh selftest $(sort $(wildcard tests/cases/tm2/*.case))
 
 # static IR drop of both levels added per rail, against the specification's 2% a rail
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/shg_partition/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/shg_top/report.json
 IR_ENVIRONMENT = IR_BUILD=$(LAYOUT_CHECK_BUILD)/ir_sum IR_LIMIT_PCT=2.0 \
-  IR_PARTITION_REPORT=$(BUILD)/signoff/shg_partition/report.json IR_TOP_REPORT=$(BUILD)/signoff/shg_top/report.json
+  IR_PARTITION_REPORT=$(IR_PARTITION_REPORT) IR_TOP_REPORT=$(IR_TOP_REPORT)
 
 check-ir-sum:
 	@$(IR_ENVIRONMENT) scripts/ir_sum/run.sh check

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/../.."
+source scripts/lib/check.sh
 
 work=$FLAT_BUILD
 script=scripts/flat_timing
@@ -116,57 +117,41 @@ judge() {
 check() {
     inputs || { echo "result FAIL flat timing: inputs missing"; return 1; }
     judge "$work" "$partition_final/shg_partition.spef"
-    case $? in
-        0) echo "result PASS flat timing: no negative slack in either mode at either corner" ;;
-        1) echo "result FAIL flat timing: negative slack or nets without parasitics"; return 1 ;;
-        *) echo "result FAIL flat timing: a session gave no result"; return 1 ;;
-    esac
+    check_result $? "flat timing: no negative slack in either mode at either corner" \
+        "flat timing: negative slack or nets without parasitics" "flat timing: a session gave no result"
 }
 
 # each case derives a partition SPEF, and passes only where the good one passes and the
 # derived one fails on slack
-selftest() {
-    local status=0
+check_name="flat timing"
+
+prepare_selftest() {
     inputs || { echo "FAIL selftest: inputs missing"; return 1; }
     if ! judge "$work/selftest/good" "$partition_final/shg_partition.spef" > "$work/selftest-good.txt"; then
         cat "$work/selftest-good.txt"
         echo "FAIL selftest: the layouts do not pass, so the cases prove nothing"
         return 1
     fi
-    for case in "$@"; do
-        local name
-        name=$(basename "$case" .awk)
-        local bad=$work/selftest/$name.spef
-        mkdir -p "$work/selftest"
-        awk -f "$case" "$partition_final/shg_partition.spef" > "$bad"
-        if [ ! -s "$bad" ] || cmp -s "$bad" "$partition_final/shg_partition.spef"; then
-            echo "FAIL $name: the case changed nothing in the partition's SPEF"
-            status=1
-            continue
-        fi
-        judge "$work/selftest/$name" "$bad" > "$work/selftest/$name.txt"
-        local code=$?
-        if [ $code -eq 1 ]; then
-            echo "pass $name: the check fails on the derived SPEF"
-            grep -E '^(mode|func|shift) |fails at' "$work/selftest/$name.txt" | sed 's/^/    /'
-        else
-            cat "$work/selftest/$name.txt"
-            echo "FAIL $name: the check gave exit $code where it should fail on slack"
-            status=1
-        fi
-        rm -f "$bad"
-    done
-    [ $status -eq 0 ] && echo "result PASS flat timing selftest" || echo "result FAIL flat timing selftest"
-    return $status
 }
 
-command=${1:-check}
-shift || true
-case $command in
-    check) check ;;
-    selftest)
-        [ $# -gt 0 ] || { echo "result FAIL flat timing selftest: no cases"; exit 1; }
-        selftest "$@"
-        ;;
-    *) echo "unknown command $command"; exit 2 ;;
-esac
+run_case() {
+    local case=$1 name=$2
+    local bad=$work/selftest/$name.spef
+    awk -f "$case" "$partition_final/shg_partition.spef" > "$bad"
+    if [ ! -s "$bad" ] || cmp -s "$bad" "$partition_final/shg_partition.spef"; then
+        echo "FAIL $name: the case changed nothing in the partition's SPEF"
+        return 1
+    fi
+    judge "$work/selftest/$name" "$bad" > "$work/selftest/$name.txt"
+    local code=$?
+    rm -f "$bad"
+    if [ $code -ne 1 ]; then
+        cat "$work/selftest/$name.txt"
+        echo "FAIL $name: the check gave exit $code where it should fail on slack"
+        return 1
+    fi
+    echo "pass $name: the check fails on the derived SPEF"
+    grep -E '^(mode|func|shift) |fails at' "$work/selftest/$name.txt" | sed 's/^/    /'
+}
+
+run_command "$@"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/../.."
+source scripts/lib/check.sh
 
 work=$SCAN_BUILD
 script=scripts/scan_shift
@@ -58,17 +59,7 @@ simulate() {
     local start=$SECONDS
     $SIMULATE $define $SIMULATE_TOP scan_shift_tb $script/scan_shift_tb.sv $SCAN_CELLS "$@" \
         $(cat "$lengths") +level=$level +seed=$SCAN_SEED > "$log" 2>&1
-    local code=$?
-    sed -n 's/^SCAN //p' "$log"
-    if [ $code -eq 0 ] && grep -q "^SCAN PASS $level," "$log"; then
-        echo "$level: $((SECONDS - start)) s"
-        return 0
-    fi
-    if ! grep -q '^SCAN ' "$log"; then
-        tail -n 20 "$log"
-        echo "FAIL $level: the simulation ended without a result (exit $code), see $log"
-    fi
-    return 1
+    bench_result SCAN $level "$log" $? $start
 }
 
 check() {
@@ -82,12 +73,13 @@ check() {
 
 # each case breaks one chain in a copy of a netlist, and passes only where the shift
 # simulation of that copy fails on exactly the chains that the case expects
-selftest() {
-    local status=0
+check_name=""
+
+prepare_selftest() {
     prepare_netlists || return 1
     if ! trace > "$work/selftest/trace.log"; then
         cat "$work/selftest/trace.log"
-        echo "FAIL selftest: the source netlists do not pass their trace, so the cases prove nothing"
+        selftest_failure "the source netlists do not pass their trace, so the cases prove nothing"
         return 1
     fi
     if ! simulate partition "$work/selftest/partition-good.log" "$work/partition/lengths.f" "$partition_netlist" \
@@ -95,69 +87,57 @@ selftest() {
         || ! simulate top "$work/selftest/top-good.log" "$work/top/lengths.f" "$top_netlist" "$partition_netlist" \
             > "$work/selftest/top-good.txt"; then
         cat "$work/selftest/"*-good.txt
-        echo "FAIL selftest: the source netlists do not pass, so the cases prove nothing"
+        selftest_failure "the source netlists do not pass, so the cases prove nothing"
+        return 1
+    fi
+}
+
+run_case() {
+    local case=$1 name=$2
+    local level broken expect
+    level=$(awk '$1 == "level" { print $2 }' "$case")
+    broken=$(awk '$1 == "break" { print $2 }' "$case")
+    broken=${broken:-$level}
+    expect=$(awk '$1 == "expect" { $1 = ""; print }' "$case" | xargs -n 1 | sort -n | xargs)
+    if [ -z "$level" ] || [ -z "$expect" ]; then
+        echo "FAIL $name: the case names no level or no expected chain"
         return 1
     fi
 
-    for case in "$@"; do
-        local name level broken expect
-        name=$(basename "$case" .case)
-        level=$(awk '$1 == "level" { print $2 }' "$case")
-        broken=$(awk '$1 == "break" { print $2 }' "$case")
-        broken=${broken:-$level}
-        expect=$(awk '$1 == "expect" { $1 = ""; print }' "$case" | xargs -n 1 | sort -n | xargs)
-        if [ -z "$level" ] || [ -z "$expect" ]; then
-            echo "FAIL $name: the case names no level or no expected chain"
-            status=1
-            continue
-        fi
+    local source=$partition_netlist module=shg_partition child=()
+    if [ "$broken" = top ]; then
+        source=$top_netlist
+        module=shg_top
+        child=(--child "shg_partition=$partition_netlist,$work/partition/lengths.f")
+    fi
+    local bad=$work/selftest/$name.v
+    python3 $script/chains.py break --netlist "$source" --module $module --cells $SCAN_KIT_CELLS "${child[@]}" \
+        --case "$case" --out "$bad" > "$work/selftest/$name-break.txt" 2>&1
+    if [ $? -ne 0 ] || cmp -s "$source" "$bad"; then
+        cat "$work/selftest/$name-break.txt"
+        echo "FAIL $name: no broken copy of $source"
+        return 1
+    fi
 
-        local source=$partition_netlist module=shg_partition child=()
-        if [ "$broken" = top ]; then
-            source=$top_netlist
-            module=shg_top
-            child=(--child "shg_partition=$partition_netlist,$work/partition/lengths.f")
-        fi
-        local bad=$work/selftest/$name.v
-        python3 $script/chains.py break --netlist "$source" --module $module --cells $SCAN_KIT_CELLS "${child[@]}" \
-            --case "$case" --out "$bad" > "$work/selftest/$name-break.txt" 2>&1
-        if [ $? -ne 0 ] || cmp -s "$source" "$bad"; then
-            cat "$work/selftest/$name-break.txt"
-            echo "FAIL $name: no broken copy of $source"
-            status=1
-            continue
-        fi
-
-        local netlists=("$bad")
-        if [ "$level" = top ] && [ "$broken" = top ]; then
-            netlists=("$bad" "$partition_netlist")
-        elif [ "$level" = top ]; then
-            netlists=("$top_netlist" "$bad")
-        fi
-        simulate "$level" "$work/selftest/$name.log" "$work/$level/lengths.f" "${netlists[@]}" > "$work/selftest/$name.txt"
-        local code=$?
-        local failed
-        failed=$(sed -n "s/^SCAN FAIL $level chain \([0-9]*\),.*/\1/p" "$work/selftest/$name.log" | sort -n | xargs)
-        if [ $code -ne 0 ] && [ "$failed" = "$expect" ]; then
-            echo "pass $name: $(cat "$work/selftest/$name-break.txt")"
-            grep "^FAIL $level chain" "$work/selftest/$name.txt" | sed 's/^/    /'
-        else
-            cat "$work/selftest/$name.txt"
-            echo "FAIL $name: chains '$failed' failed where '$expect' should"
-            status=1
-        fi
-        rm -f "$bad"
-    done
-    return $status
+    local netlists=("$bad")
+    if [ "$level" = top ] && [ "$broken" = top ]; then
+        netlists=("$bad" "$partition_netlist")
+    elif [ "$level" = top ]; then
+        netlists=("$top_netlist" "$bad")
+    fi
+    simulate "$level" "$work/selftest/$name.log" "$work/$level/lengths.f" "${netlists[@]}" > "$work/selftest/$name.txt"
+    local code=$?
+    rm -f "$bad"
+    local failed
+    failed=$(sed -n "s/^SCAN FAIL $level chain \([0-9]*\),.*/\1/p" "$work/selftest/$name.log" | sort -n | xargs)
+    if [ $code -ne 0 ] && [ "$failed" = "$expect" ]; then
+        echo "pass $name: $(cat "$work/selftest/$name-break.txt")"
+        grep "^FAIL $level chain" "$work/selftest/$name.txt" | sed 's/^/    /'
+    else
+        cat "$work/selftest/$name.txt"
+        echo "FAIL $name: chains '$failed' failed where '$expect' should"
+        return 1
+    fi
 }
 
-command=${1:-check}
-shift || true
-case $command in
-    check) check ;;
-    selftest)
-        [ $# -gt 0 ] || { echo "FAIL selftest: no cases"; exit 1; }
-        selftest "$@"
-        ;;
-    *) echo "unknown command $command"; exit 2 ;;
-esac
+run_command "$@"
