@@ -6,7 +6,7 @@ Martigues-SHG is delivered as one hardened block, ``shg_top`` with its four part
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 3180 x 2120 um (3:2, 6.74 mm2). It is fixed at RTL freeze from the utilization of the first synthesis, and the LEF gives the final figure. All signal pins lie on the west and east edges, within the height of the spine (about 240 um) at the middle of the die. The north and south edges have no pins.
+The outline is a rectangle of 3066.24 x 2052.54 um (6,293,580 um2, a ratio of 1.494), fixed at RTL freeze. All signal pins lie on the west and east edges, within the height of the spine (168.4 um) at the middle of the die. The north and south edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +67,12 @@ The supply pins VDD and VSS are the vertical TopMetal1 straps of the top level. 
      - Value
    * - strap pitch of VDD (and of VSS)
      - 76.80 um, TopMetal1 straps 3.2 um wide, the first VDD strap 25.92 um from the west edge of the R0 partition and VSS half a pitch further
-   * - static IR drop, top level, from the TopMetal2 feed points
-     - at most 1.0% of the supply
+   * - static IR drop, top level, from its TopMetal1 pins
+     - at most 1.0% of the supply, 0.061% of VDD measured
    * - static IR drop, each partition, from its TopMetal1 pins
-     - at most 1.0% of the supply
+     - at most 1.0% of the supply, 0.042% of VDD measured
    * - power at the sustained workload
-     - to be measured
+     - 52.63 mW, of which 11.00 mW in each partition
 
 The block's limit of 2% static drop per rail is shared between its two levels, because their drops add. The drop in the grid of the chip above the feed points is not part of it.
 
@@ -109,13 +109,13 @@ The event-port budgets count from the mean clock arrival at the top's registers.
      - slow corner
      - fast corner
    * - clk_core
-     - 2.535 ns (2.211 ns over all registers, partitions included)
-     - to be measured
+     - 2.661 ns
+     - 1.138 ns
    * - clk_rdo
-     - to be measured
-     - to be measured
+     - 0.838 ns
+     - 0.357 ns
 
-The clk_core figures come from the project's flat timing check (``make check-flat-timing``) on the routed layout of both levels.
+The figures, the drops and the power come from the whole sign-off runs of both levels on their final layouts (runs 7 and 8 in the table of runs). The power is that of the testbench's workload in a simulation without cell delays.
 
 Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
 
