@@ -1,10 +1,11 @@
-# flat timing, TopMetal2 spacing, IR drop over both levels and event latency
+# flat timing, TopMetal2 spacing, IR drop over both levels, event latency and antennas
 LAYOUT_CHECK_BUILD := $(BUILD)/work/ownlay
 LAYOUT_CHECK_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: check-flat-timing check-flat-timing-selftest check-tm2 check-tm2-selftest \
-  check-ir-sum check-ir-sum-selftest check-latency check-latency-selftest
+  check-ir-sum check-ir-sum-selftest check-latency check-latency-selftest \
+  check-antenna check-antenna-selftest
 
 # flat timing of the top with the four partitions inside, one session a mode and corner
 check-flat-timing check-flat-timing-selftest: THREADS = $(LAYOUT_CHECK_THREADS)
@@ -50,3 +51,17 @@ check-latency:
 
 check-latency-selftest:
 	@$(LATENCY_ENVIRONMENT) scripts/latency/run.sh selftest $(sort $(wildcard tests/cases/latency/*.sed))
+
+# antenna ratios of the merged top, partitions and SRAMs included, with a stricter
+# variant of the kit's deck made in the build folder at every run
+# the variant gives no protection to a diode that only a higher metal joins, on the
+# higher metals too, so it overstates their cumulative ratio; up to 220 stands there
+ANTENNA_ENVIRONMENT = PDK_ROOT=$(PDK_ROOT) ANTENNA_BUILD=$(LAYOUT_CHECK_BUILD)/antenna ANTENNA_THREADS=$(LAYOUT_CHECK_THREADS) \
+  ANTENNA_PYTHON=$(or $(PYTHON_EXE),python3) ANTENNA_RATIO_LIMIT=220 \
+  ANTENNA_GDS=$(BUILD)/shg_top/final/shg_top.gds ANTENNA_TOP=shg_top
+
+check-antenna:
+	@$(ANTENNA_ENVIRONMENT) scripts/antenna/run.sh check
+
+check-antenna-selftest:
+	@$(ANTENNA_ENVIRONMENT) scripts/antenna/run.sh selftest $(sort $(wildcard tests/cases/antenna/*.case))

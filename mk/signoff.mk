@@ -15,7 +15,7 @@ signoff-top: signoff-partition
 
 # what the sign-off command does not measure
 own-checks:
-	$(MAKE) THREADS=$(THREADS) check-floorplan check-scan-shift check-xprop check-latency check-credit check-flat-timing check-tm2 check-ir-sum eq-final
+	$(MAKE) THREADS=$(THREADS) check-floorplan check-scan-shift check-xprop check-latency check-credit check-flat-timing check-tm2 check-antenna check-ir-sum eq-final
 
 # hand-off views of both levels, for chip integration
 views: partition-final partition-views top-final top-views

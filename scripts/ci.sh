@@ -72,9 +72,11 @@ step latency make THREADS="$threads" check-latency check-latency-selftest check-
 step layout-partition signoff_layout shg_partition
 step layout-top signoff_layout shg_top
 
-# timing of both levels linked flat, and the TopMetal2 spacing rule on both GDS files
+# timing of both levels linked flat, the TopMetal2 spacing rule on both GDS files,
+# and the antenna ratios of the merged top across the partitions' edges
 step flat-timing make THREADS="$threads" check-flat-timing check-flat-timing-selftest
 step topmetal2 make check-tm2 check-tm2-selftest
+step antenna make THREADS="$threads" check-antenna check-antenna-selftest
 
 
 # the last netlist of the flow against the RTL
