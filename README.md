@@ -22,6 +22,7 @@ Figures come from the whole sign-off runs 7 and 8 in [runs/](runs/README.md), ma
 | event-to-merge latency | at most 7 cycles | | 6 cycles | make check-latency |
 | record credit round trip | covered by 8 credits | | 5 cycles, no credit stall | make check-credit |
 | flat timing over both levels | no negative slack | | setup +0.526 ns, hold +0.057 ns | make check-flat-timing |
+| antennas across the partitions' edges | no marker of the kit's rules | | 0 markers on the merged GDS | make check-antenna |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 shape | no TopMetal2 shape | make check-tm2 |
 | outline | about 3:2, inside 7 mm2 | 1511.04 x 930.72 um | 3066.24 x 2052.54 um, 1.49, 6,293,580 um2 | floorplan check |
 | utilization at start | 62% and 64% | 60.8% | **57.0% (missed)** | floorplan check |
