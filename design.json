@@ -72,7 +72,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_sweep +seed=3"
+      "+test=reset_sweep +seed=3",
+      "+test=carry_handover +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

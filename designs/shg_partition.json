@@ -59,7 +59,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_sweep +seed=3"
+      "+test=reset_sweep +seed=3",
+      "+test=carry_handover +seed=4"
     ],
     "data": [
       "tests/cases/mapping.txt"

@@ -630,3 +630,42 @@ The top-level testbench is written from the specification, not from the RTL, by 
      - both resets from power-up for a random time under random inputs; both together, then each alone, in mid-traffic and during a dump, with the access in the first cycle after release; a marker in lane 0 with an event behind it and an empty frame; a frame of hot bins, one counter at two events per cycle and full buffers, with rdo_ready toggling, held low until evt_ready stops (310 carries, eight successive words of one bank wrapping) and random; clk_rdo at 9.994 ns so that dumps drift through every phase
    * - reset_sweep
      - readout, core and both resets at each cycle of a carry's transfer between the clocks
+   * - carry_handover
+     - in three banks of every partition, the frame's last carry pushed at the edge where the bank's only held carry leaves, after a partner bank that wraps at the same read is granted first; the bank carries no more in that frame, so a carry left in the wrong register is missing from the frame's readout
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants that the runs above leave alive change nothing that the ports show, or only an order or a timing that the Interface chapter leaves free. Each is argued from the RTL below and has no test of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level and mutant
+     - Change
+     - Why the ports cannot show it
+   * - top 16
+     - lane 1 index of the second transport register not reset
+     - it loads at the same edge as its valid bit, and every use of lane 1 in the bank buffer is gated by that valid bit
+   * - top 18
+     - reset term of a trailer count's clock gate inverted
+     - out of reset the gate only opens more often, and every register behind it then loads its own value; in reset the segments are cleared by their asynchronous reset
+   * - top 22
+     - clear value of the queue's read pointer with bit 5 set
+     - the pointer feeds only the write side's full flag, which is held low while the core side is stopped, and the readout side corrects the value within about six core cycles, in which at most seven writes cannot reach a full queue
+   * - top 25
+     - events in the transport stage left out of the pipeline's busy term
+     - the drain request may leave one cycle early, but those increments reach the partition's input register at the edge of the request, which the drain answer covers, and the partition answers on the same cycle either way, with evt_ready low throughout
+   * - top 94 and 95
+     - capture clock gate of a bank opened on write cycles too
+     - the extra capture comes at the edge after the normal one, and the SRAM's read data changes only on a read, so it loads the same word
+   * - partition 20
+     - saturation compare of one counter of entry 10 in bank 2 inverted
+     - the counter then counts as full except at 15, so its events wait for a fresh entry and the entry drains first; counts, residuals and the set of carries are unchanged, and only evt_ready timing and the grouping of carries into read-modify-writes differ
+   * - partition 100
+     - a dump record no longer blocks the carry room term
+     - a dump follows the drain answer, which needs every bank idle with no carry held, and no increment arrives from the marker until the trailer is written, so no carry is held while a dump record is valid
+   * - partition 102
+     - round-robin bank pointer of the records not reset
+     - after a core reset only the order of the first grant can differ, and only when two banks hold carries then; the order among banks is free

@@ -1,6 +1,6 @@
 # testbench runs, each a test name and its seed
 SIM_BUILD := $(BUILD)/work/tb
-SIM_RUNS := workload:1 resets:2 reset_sweep:3
+SIM_RUNS := workload:1 resets:2 reset_sweep:3 carry_handover:4
 SIM_SOURCES = $(RTL_COMMON) $(RTL_IHP)
 SEED ?= 1
 SIM_SELECTED = $(if $(TEST),$(TEST):$(SEED),$(SIM_RUNS))

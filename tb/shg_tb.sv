@@ -1064,6 +1064,68 @@ module shg_tb;
     core_cycles_wait(200);
   endtask
 
+  // in three banks of every partition the frame's last carry is pushed at the edge where the bank's only held
+  // carry leaves, so it must take the head register
+  // a partner bank wraps at the same read and is granted first, which holds the bank's first carry until that
+  // edge; the bank never carries again in the frame, so a record left behind goes missing from its frame
+  task automatic run_carry_handover();
+    int lone[4];
+    int partner[4][3];
+    int first[4][3];
+    int second[4][3];
+    int indices[$];
+
+    push_table();
+
+    // the lone carry leaves the round robin after bank p+2 and each round after its own bank, so the rounds
+    // are partner p+3 and bank p, partner p+1 and bank p+2, then partner p+3 and bank p+1
+    for (int partition = 0; partition < 4; partition++) begin
+      int words[4];
+      int banks[3] = '{partition, (partition + 2) % 4, (partition + 1) % 4};
+      int partners[3] = '{(partition + 3) % 4, (partition + 1) % 4, (partition + 3) % 4};
+      foreach (words[bank]) words[bank] = 5 * rng.below(101);
+      lone[partition] = handover_counter(partition, (partition + 2) % 4, words);
+      indices.push_back(lone[partition]);
+      for (int round = 0; round < 3; round++) begin
+        partner[partition][round] = handover_counter(partition, partners[round], words);
+        first[partition][round] = handover_counter(partition, banks[round], words);
+        second[partition][round] = handover_counter(partition, banks[round], words);
+        indices.push_back(partner[partition][round]);
+        indices.push_back(first[partition][round]);
+        indices.push_back(second[partition][round]);
+      end
+    end
+    push_residuals(indices, 255);
+    drain_slots();
+    core_cycles_wait(50);
+
+    for (int partition = 0; partition < 4; partition++) push(2'b01, stimulus.bin_word(quarter, lone[partition]), 32'd0);
+    drain_slots();
+    core_cycles_wait(50);
+
+    // the partner's word and the bank's first word reach one read, its second word the next one
+    for (int round = 0; round < 3; round++) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        bit [31:0] lane0 = stimulus.bin_word(quarter, partner[partition][round]);
+        push(2'b11, lane0, stimulus.bin_word(quarter, first[partition][round]));
+        push(2'b01, stimulus.bin_word(quarter, second[partition][round]), 32'd0);
+      end
+      drain_slots();
+      core_cycles_wait(50);
+    end
+
+    report.note($sformatf("%0d carries due before the marker", carries_due()));
+    end_frame();
+    if (readout.frames_checked != 1) report.fail("the handover frame was not checked");
+  endtask
+
+  // a counter on the next unused word of the bank
+  function automatic int handover_counter(int partition, int bank, ref int words[4]);
+    int word = words[bank];
+    words[bank]++;
+    return counter_index(partition, bank, word, rng.below(8));
+  endfunction
+
   // run control
 
   task automatic finish_run();
@@ -1128,6 +1190,7 @@ module shg_tb;
       "workload": run_workload();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "carry_handover": run_carry_handover();
       default: report.fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();
