@@ -30,8 +30,8 @@ Cells and macro area
      - 1.406
    * - IHP
      - ``shg_top`` without partitions
-     - 6,823
-     - 476
+     - 6,817
+     - 449
      - 2,092
      - 0.147
      - 3
@@ -39,8 +39,8 @@ Cells and macro area
      -
    * - IHP
      - block, top and four partitions
-     - 114,647
-     - 4,328
+     - 114,641
+     - 4,301
      - 18,812
      - 1.824
      - 19
@@ -66,10 +66,10 @@ Cells and macro area
      - no layout
    * - sky130
      - block, one level
-     - 98,974
-     - 1,211
+     - 98,571
+     - 1,102
      - 18,812
-     - 0.911
+     - 0.907
      - 35
      - 9.677
      - no layout
@@ -111,14 +111,14 @@ The cell figures come from ``make synth``, which synthesizes the IHP partition, 
      - 0.191
      - table or queue, 3
 
-Both kits have 18,812 flops, because synthesis keeps every register as written. The sky130 block has 98,974 cells against 114,647 for IHP, whose partitions are synthesized apart from the top. Its macros take 3.8 times the IHP macro area, because a bank needs two 32x512 macros whose second read port is unused, and a table fills only half the width of a 32x256 macro.
+Both kits have 18,812 flops, because synthesis keeps every register as written. The sky130 block has 98,571 cells against 114,641 for IHP, whose partitions are synthesized apart from the top. Its macros take 3.8 times the IHP macro area, because a bank needs two 32x512 macros whose second read port is unused, and a table fills only half the width of a 32x256 macro.
 
-Synthesis estimates the worst setup slack at a clk_core period of 8 ns as -0.344 ns for the IHP partition, 1.759 ns for the IHP top and -3.855 ns for the sky130 block, with wires by fanout and before any repair. The sky130 SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which synthesis reads with a 10% late derate, so every sky130 timing figure is an estimate.
+Synthesis estimates the worst setup slack at a clk_core period of 8 ns as -0.344 ns for the IHP partition, 1.410 ns for the IHP top and -5.005 ns for the sky130 block, with wires by fanout and before any repair. The sky130 SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which synthesis reads with a 10% late derate, so every sky130 timing figure is an estimate.
 
 Testbench on the sky130 build
 -----------------------------
 
-The full top-level testbench runs on the sky130 RTL and on the sky130 netlist ``build/sky130/synth/synth.v``, which ``make synth-sky130`` writes. Each target runs the three runs of the bench with ``+period_ns=8`` side by side, one thread each, and fails unless every run ends with BENCH PASS and a clean exit. Cells come from the kit's ``sky130_fd_sc_hd`` models with FUNCTIONAL defined and no unit delay, together with the kit's primitives, and the SRAMs from the kit's OpenRAM models (``tb/sky130/models.f``). The SRAM models print every access, and those lines are left out of the logs.
+The full top-level testbench runs on the sky130 RTL and on the sky130 netlist ``build/sky130/synth/synth.v``, which ``make synth-sky130`` writes. Each target runs the four runs of the bench with ``+period_ns=8`` side by side, one thread each, and fails unless every run ends with BENCH PASS and a clean exit. Cells come from the kit's ``sky130_fd_sc_hd`` models with FUNCTIONAL defined and no unit delay, together with the kit's primitives, and the SRAMs from the kit's OpenRAM models (``tb/sky130/models.f``). The SRAM models print every access, and those lines are left out of the logs.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The full top-level testbench runs on the sky130 RTL and on the sky130 netlist ``
      - all ones
      - ``verilator/logs``
 
-Every run passed on every target. The cycle counts are those of the simulator, and the times are wall-clock seconds with the three runs side by side, including the compile for the simulator. Verilator builds its model beforehand in about 30 s with 4 jobs.
+Every run passed on every target. The cycle counts are those of the simulator, and the times are wall-clock seconds with the four runs side by side, including the compile for the simulator. Verilator builds its model beforehand in about 30 s with 4 jobs.
 
 .. list-table::
    :header-rows: 1
@@ -159,22 +159,28 @@ Every run passed on every target. The cycle counts are those of the simulator, a
      - RTL in Verilator
    * - workload
      - 1
-     - 62,875
-     - pass, 7.0 s
-     - pass, 12.7 s
-     - pass, 13.3 s
+     - 64,632
+     - pass, 7.1 s
+     - pass, 8.0 s
+     - pass, 9.2 s
    * - resets
      - 2
-     - 117,973
-     - pass, 13.4 s
-     - pass, 42.3 s
-     - pass, 21.1 s
+     - 119,497
+     - pass, 7.8 s
+     - pass, 27.3 s
+     - pass, 17.4 s
    * - reset_sweep
      - 3
      - 18,282
+     - pass, 2.8 s
+     - pass, 4.9 s
+     - pass, 2.7 s
+   * - carry_handover
+     - 4
+     - 26,642
+     - pass, 3.0 s
+     - pass, 7.4 s
      - pass, 3.6 s
-     - pass, 7.0 s
-     - pass, 4.4 s
 
 The netlist takes and reads out the same beats, events, carries and nulls as the RTL in every run, and both measure 2.000 events per cycle in the workload. Verilator orders the bench's own processes differently, so its counts differ slightly (48,609 beats against 48,624 in resets) while every check passes. The runs are functional and zero-delay, and check no timing of the netlist.
 
@@ -197,7 +203,7 @@ The OpenRAM model registers its inputs at the rising edge, makes its output unkn
      - workload
      - pass
    * - 8.0 ns
-     - all three
+     - all four
      - pass
    * - 10.0 ns
      - workload, reset_sweep

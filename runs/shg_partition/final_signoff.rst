@@ -49,6 +49,17 @@ With the row removed, the second whole run (``signoff run signoff/shg_partition.
      - 1.729 ns
      - 0.779 ns
 
-Power over the workload is 11.00 mW (clock 3.88 mW, SRAMs 0.59 mW), the static IR drop 0.042% of VDD, the clock skew 0.584 ns and the port skew 0.126 ns. Coverage is 100% of lines and branches. Mutants: 29 of 30 caught, and 17 of 20 control mutants with 3 more proved equivalent. The survivors are a saturation compare of one buffer entry (20), the carry room term of a dump record (100), the unreset last_bank register of the record round robin (102), and one bank's second carry register in its head load (103).
+Power over the workload is 11.00 mW (clock 3.88 mW, SRAMs 0.59 mW), the static IR drop 0.042% of VDD, the clock skew 0.584 ns and the port skew 0.126 ns. Coverage is 100% of lines and branches. Mutants: 29 of 30 caught, and 17 of 20 control mutants with 3 more proved equivalent. The survivors in that run are a saturation compare of one buffer entry (20), the carry room term of a dump record (100), the unreset last_bank register of the record round robin (102), and one bank's second carry register in its head load (103).
+
+The bench run carry_handover was then added for survivor 103, and a third whole run with ``--record`` (770 s) gave SIGNOFF PASS with 28 checks passed and the record written again with the same figures. Its mutants check caught 103, which brings the control mutants to 18 of 20 (90%):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 410 s
+   PASS  drc          3 of 3 items passed, 766 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shg_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The remaining survivors 20, 100 and 102 are argued in the specification, section Surviving mutants.
 
 Not checked: the inside of the kit's 512x64 SRAM, which DRC and LVS take as a black box, and the layer density, which the DRC leaves to the chip's fill. The power figure comes from a simulation without cell delays and leaves out glitch power.

@@ -46,6 +46,17 @@ With a passing whole run of the partition on the same GDS and RTL, DRC and LVS t
 
 The top's clock skew is 0.138 ns, its port skew 0.055 ns and its clock slew 55 ps. Power over the workload is 52.63 mW, of which 44.0 mW are the four partitions at the 11.00 mW of their own run, and the static IR drop of the top's grid is 0.061% of VDD. Coverage is 99.7% of lines and 99.3% of branches. Mutants: 26 of 30 caught, and 18 of 20 control mutants. Both levels together hold 110,330 cells.
 
+After the bench run carry_handover joined both benches, a second whole run without ``--record`` (738 s) compared its figures with ``runs/signoff.csv`` and passed all 31 checks, the record included. Its figures are those above, and its mutants check has the same survivors (16, 18, 22, 25, 94 and 95), which the specification argues in its section Surviving mutants:
+
+.. code-block:: text
+
+   PASS  bench        8 of 8 items passed, 120 s
+   PASS  drc          3 of 3 items passed, 569 s
+   PASS  mutants      2 of 2 items passed, 735 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 The project's own checks on these layouts, on the same commit:
 
 .. code-block:: text

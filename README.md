@@ -8,7 +8,7 @@ Both levels pass the whole sign-off: `shg_partition` and then `shg_top` each end
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 7 and 8 in [runs/](runs/README.md), made at commit 7328d11 on the layouts of the frozen RTL (commit 0ed789a) and the flow of commit eb05872, and from the testbench and the project's own checks on the same layouts. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the whole sign-off runs 9 and 10 in [runs/](runs/README.md), made at commit 57eaa21 on the layouts of the frozen RTL (commit 0ed789a) and the flow of commit eb05872, and from the testbench and the project's own checks on the same layouts. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run |
 |---|---|---|---|---|
@@ -32,9 +32,9 @@ Figures come from the whole sign-off runs 7 and 8 in [runs/](runs/README.md), ma
 | cells | 55,000 and 36,000 at most | 26,956 | 6,817 | synthesis |
 | DRC and LVS | clean, no waiver | clean | clean, partitions as signed-off blocks | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | 86.7%, 90% | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 86.7%, 90% | sign-off mutants |
 | scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | scan shift check |
-| sky130 reference | netlist passes the full testbench | | 3 of 3 runs pass | make sim-sky130-netlist |
+| sky130 reference | netlist passes the full testbench | | 4 of 4 runs pass | make sim-sky130-netlist |
 
 
 ## Building
@@ -72,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 ## Status
 
-- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 29 checks, run record Whole sign-off of the final partition) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 30 checks, run record Whole sign-off of the final top), with the record of both levels in `runs/signoff.csv`.
+- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 29 checks with the record, run record Whole sign-off of the final partition) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks with the record, run record Whole sign-off of the final top), with the record of both levels in `runs/signoff.csv`.
 - Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; hand-off views of both levels (`make views`); the project's own checks listed in the table above, each with a self-test that must see it fail.
 - Open, in `signoff/pending`: the top's start utilization, 57.0% against 64%, because the spine's height is set by the carry queue and the top's cells are a third of the estimate.
 - Not checked: the inside of the kit's SRAMs (black boxes in DRC and LVS), the layer density, which is left to the chip's fill, and glitch power.
