@@ -60,6 +60,8 @@ The bench run carry_handover was then added for survivor 103, and a third whole 
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS shg_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+A fourth whole run without ``--record`` (741 s) compared its figures with the file and passed all 29 checks, the record included (``SIGNOFF PASS shg_partition: 29 passed``).
+
 The remaining survivors 20, 100 and 102 are argued in the specification, section Surviving mutants.
 
 Not checked: the inside of the kit's 512x64 SRAM, which DRC and LVS take as a black box, and the layer density, which the DRC leaves to the chip's fill. The power figure comes from a simulation without cell delays and leaves out glitch power.

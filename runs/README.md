@@ -14,8 +14,9 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 8 | shg_top | eb05872 | GDS, whole sign-off with --record on the signed-off partition, SIGNOFF PASS | +0.529 | 0 | +0.110 | 0 | 0 | 11,715 | 220,399 |
 | 9 | shg_partition | 0f782e4 | GDS, whole sign-off with --record after the bench run carry_handover, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 | 10 | shg_top | eb05872 | GDS, whole sign-off compared with the record, SIGNOFF PASS | +0.529 | 0 | +0.110 | 0 | 0 | 11,715 | 220,399 |
+| 11 | shg_partition | 0f782e4 | GDS, whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 
-Runs 4, 5 and 7 to 10 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
+Runs 4, 5 and 7 to 11 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
 
 Records of the runs that decided something:
 
@@ -23,5 +24,5 @@ Records of the runs that decided something:
 - [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization (run 3)
 - [shg_top/first_signoff.rst](shg_top/first_signoff.rst): the top's first whole sign-off, its failures and what could not finish (run 6)
 - [shg_partition/first_signoff.rst](shg_partition/first_signoff.rst): the partition's first whole sign-off, its DRC, electrical and gate-level failures and their fixes (run 4)
-- [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's whole sign-off on its final layout, SIGNOFF PASS (runs 7 and 9)
+- [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's whole sign-off on its final layout, SIGNOFF PASS (runs 7, 9 and 11)
 - [shg_top/final_signoff.rst](shg_top/final_signoff.rst): the top's whole sign-off on its final layout with the signed-off partitions inside, SIGNOFF PASS, and the own checks on the same layouts (runs 8 and 10)
