@@ -8,7 +8,7 @@ Both levels pass the whole sign-off: `shg_partition` and then `shg_top` each end
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 9 to 11 in [runs/](runs/README.md), made at commit 57eaa21 on the layouts of the frozen RTL (commit 0ed789a) and the flow of commit eb05872, and from the testbench and the project's own checks on the same layouts. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the whole sign-off runs 9 to 11 in [runs/](runs/README.md), made at commits 57eaa21 and 66c3ec9 (which differ in documents only) on the layouts of the frozen RTL (commit 0ed789a) and the flow of commit eb05872, and from the testbench and the project's own checks on the same layouts. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run |
 |---|---|---|---|---|
