@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# the partition outline, fixed at RTL freeze from the measured utilization: 1511.04 x 930.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 1406400

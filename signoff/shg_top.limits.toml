@@ -50,3 +50,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 2.0
+
+# the block outline, fixed at RTL freeze from the measured utilization: 3066.24 x 2052.54 um (ratio 1.494), inside the 7 mm2 slot
+[[goal]]
+figure = "die_area_um2"
+max = 6293600
