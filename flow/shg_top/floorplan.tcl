@@ -76,11 +76,13 @@ foreach inst [concat [instances_of $table_master] [instances_of $queue_master]] 
 set spine_width [expr {$die_width - 2 * $margin_x}]
 set spine_for_cells [expr {($cell_area / $utilization + $macro_area) / $spine_width}]
 
-# the band starts at the first whole row clear of the south partitions' halo, and
-# cut_rows takes one more row at the SRAMs' halo than the halo itself covers
+# the band starts at the first whole row clear of the south partitions' halo, the
+# SRAMs stand one pin-edge halo above the rows under their pins, and their tops
+# face the north partitions' edge across a small gap only, since that edge carries
+# no partition pin above them (checked below)
 set spine_bottom [expr {$margin_y + $partition_height}]
-set first_row [expr {$margin_y + ceil(($partition_height + $macro_gap) / $row_height - 1e-6) * $row_height}]
-set spine_least [expr {$first_row - $spine_bottom + ($rows_under_macros + 1) * $row_height + 2 * $macro_gap + $macro_height}]
+set first_row [expr {$margin_y + ceil(($partition_height + $pin_edge_halo) / $row_height - 1e-6) * $row_height}]
+set spine_least [expr {$first_row - $spine_bottom + $rows_under_macros * $row_height + $pin_edge_halo + $macro_height + $macro_top_gap}]
 set spine_height [expr {max($spine_for_cells, $spine_least)}]
 
 set core_rows [expr {int(ceil((2 * $partition_height + $spine_height) / $row_height - 1e-6))}]
@@ -117,7 +119,7 @@ set setback [expr {$strap_offset + $strap_pitch / 2 + $strap_width / 2 + 2 * $ma
 set x [expr {$west + $setback}]
 foreach inst [instances_of $table_master] {
   set master [$inst getMaster]
-  set y [expr {$spine_top - $macro_gap - [microns [$master getHeight]]}]
+  set y [expr {$spine_top - $macro_top_gap - [microns [$master getHeight]]}]
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] -orientation R0 -exact
   set x [expr {$x + [microns [$master getWidth]] + 2 * $macro_gap}]
 }
@@ -126,15 +128,35 @@ foreach inst [instances_of $table_master] {
 foreach inst [instances_of $queue_master] {
   set master [$inst getMaster]
   set x [expr {$die_width - $margin_x - $setback - [microns [$master getWidth]]}]
-  set y [expr {$spine_top - $macro_gap - [microns [$master getHeight]]}]
+  set y [expr {$spine_top - $macro_top_gap - [microns [$master getHeight]]}]
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] -orientation R0 -exact
 }
 
+# no partition pin on the edge above a spine SRAM
+foreach inst [concat [instances_of $table_master] [instances_of $queue_master]] {
+  set box [$inst getBBox]
+  foreach partition $partitions {
+    foreach pin [$partition getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set above [microns [expr {[$pin_box yMin] - [$box yMax]}]]
+      if {[$pin_box xMin] < [$box xMax] && [$pin_box xMax] > [$box xMin] && $above >= 0 && $above < $macro_gap} {
+        error "[$inst getName] stands under the pin [$partition getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+}
+
 # rows in the spine only
-cut_rows -halo_width_x $macro_gap -halo_width_y $macro_gap -row_min_width $row_min_width
+# the vertical halos come from the placement above, because the row cutter also
+# drops every stack of fewer than three rows between two blocks, and so took the
+# rows under a low queue
+cut_rows -halo_width_x $side_halo -halo_width_y 0.1 -row_min_width $row_min_width
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] < $spine_bottom || [microns [$box yMax]] > $spine_top} {
+  if {[microns [$box yMin]] < $spine_bottom + $pin_edge_halo - 1e-6 || [microns [$box yMax]] > $spine_top - $pin_edge_halo + 1e-6} {
     odb::dbRow_destroy $row
   }
 }

@@ -14,4 +14,9 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 } else {
   set size [list -resolution $::env(PICTURE_RESOLUTION)]
 }
-save_image {*}$size -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# a window in microns, x0 y0 x1 y1, for a close view
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image {*}$size {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -1,6 +1,9 @@
 # floorplan
 set utilization 0.64
 set rows_under_macros 3
+set pin_edge_halo 2.5
+set side_halo 2.0
+set macro_top_gap 2.0
 set channel_min 5.0
 set channel_max 25.0
 set margin_sites 20
