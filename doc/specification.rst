@@ -296,6 +296,46 @@ The parts that differ between the kits are the wrappers below, with one file for
 
 The sky130 wrappers keep the ports and the read latency of the IHP ones. The sky130 macros give read data after the falling edge, which still meets the capture flop at the next rising edge. They have a typical Liberty only, so the timing figures of the sky130 reference are estimates. The sky130 build is synthesized only.
 
+Cells kept out of synthesis and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty (all corners of the installed release 0.3.0) marks sg13g2_antennanp, the decap and fill cells, sg13g2_lgcp_1, sg13g2_slgcp_1, sg13g2_sdfbbp_1 and sg13g2_sighold as dont_use. A dont_use mark stops the tools from choosing a cell, and leaves an instance in the netlist alone, so the clock-gate wrapper still instantiates sg13g2_slgcp_1. The project bars these cells itself as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Cells
+     - Barred in
+     - Reason
+   * - sg13g2_lgcp_1
+     - layout flow
+     - a clock gate without a test enable, which scan cannot hold open
+   * - sg13g2_slgcp_1
+     - layout flow
+     - the design's clock gate, instantiated only by ``shg_clock_gate``, which repair must never add or resize
+   * - sg13g2_sighold
+     - synthesis, layout flow
+     - a bus keeper with no logic function
+   * - sg13g2_dfrbp_2
+     - layout flow
+     - taken over from the platform's list; every flop is a scan flop from the floorplan on, so no repair would pick it
+   * - sg13g2_antennanp
+     - synthesis, layout flow
+     - placed only by the flow's antenna steps
+   * - fill and decap cells
+     - synthesis
+     - placed by the flow; decaps are kept out of the final layout, because they break the kit's Metal1 rule M1.b
+   * - sg13g2_sdf* scan flops
+     - synthesis
+     - synthesis maps plain flops, and the layout flow swaps each for its scan twin before the power grid is built
+   * - sg13g2_dlygate* delay cells
+     - synthesis
+     - for hold repair only
+   * - sg13g2_IOPad* pads
+     - synthesis
+     - the pad ring belongs to the chip
+
 Floorplan
 ---------
 
@@ -312,7 +352,7 @@ Floorplan
     | (column) | SW logic       | ch | SE logic       | (column) |
     +----------+----------------+----+----------------+----------+
 
-The first die outline was about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. At RTL freeze it is fixed from the measured utilization at 3066.24 x 2052.54 um, or 6,293,580 um2 (ratio 1.494), as derived in the section Sizes and margins.
+The first die outline was about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. At RTL freeze it was fixed from the measured utilization at 3066.24 x 2052.54 um, or 6,293,580 um2 (ratio 1.494), which the limits keep as the ceiling of the die area. The spine was then lowered to three rows under the carry queue, so the die is 3066.24 x 2041.20 um, or 6,258,830 um2 (ratio 1.502), as derived in the section Sizes and margins.
 
 Partitions
 ~~~~~~~~~~
@@ -346,7 +386,9 @@ The plain channel between NW and NE, and between SW and SE, is at most 25 um wid
 Spine and pins
 ~~~~~~~~~~~~~~
 
-The spine is about 3160 x 240 um. Its west end holds the event pins, both tables and the mapping (S0 to S3). Its centre holds the transport registers (S4) and the record arbiter, and its east end holds the carry queue and the readout logic. clk_core, rst_core_n and the scan pins are on the west edge beside the event pins. clk_rdo and rst_rdo_n are on the east edge beside the readout pins. The top's pins lie within the height of the spine.
+The spine is 3047.04 x 157.08 um between the partitions' edges. Its west end holds the event pins, both tables and the mapping (S0 to S3). Its centre holds the transport registers (S4) and the record arbiter, and its east end holds the carry queue and the readout logic. clk_core, rst_core_n and the scan pins are on the west edge beside the event pins. clk_rdo and rst_rdo_n are on the east edge beside the readout pins. The top's pins lie within the height of the spine.
+
+The spine SRAMs face their pins down to the rows below. They stand 2 um below the north partitions' edge, which carries no partition pin above them, and 2.5 um above the rows under their pins. Three rows lie under the carry queue, whose 375 pins on its bottom edge carry both ports' buses interleaved over its width, so the write data come in from the west and the read data leave to the east under it. The pictures ``doc/pictures/shg_top_spine_west.png`` (event pins, tables and mapping) and ``doc/pictures/shg_top_spine_east.png`` (carry queue, readout logic and pins) show both ends of the final layout, made by ``make top-picture``.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -480,18 +522,20 @@ The first synthesis (IHP slow corner, ``make synth``) gives 15.6 um2 a cell in t
      - 480,128 um2 of cells over 789,228 um2 of rows
      - 60.8%
    * - spine height
-     - the carry queue's 136.97 um and four rows under its pins
-     - 168.4 um
+     - 2.94 um to the first row, three rows under the queue, its 2.5 um pin-edge halo, 136.97 um and 2 um to the north partitions, rounded up to whole rows of the die
+     - 157.08 um
    * - top utilization at the floorplan
-     - 177,325 um2 of cells over 310,986 um2 of rows
-     - 57.0%
+     - 177,055 um2 of cells over 302,711 um2 of rows
+     - 58.5%
    * - die
-     - 2 x 1511.04 + 24.96 + edges by 2 x 930.72 + 168.4 + edges
-     - 3066.24 x 2052.54 um, 6.29 mm2
+     - 2 x 1511.04 + 24.96 + edges by 2 x 930.72 + 157.08 + edges
+     - 3066.24 x 2041.20 um, 6.26 mm2
 
-The top is about a third of its estimate, so the spine's height is set by the carry queue and not by its cells, and the top starts at 57% against the specification's 64%. The run record Height of the spine gives the trials.
+The top is about a third of its estimate, so the spine's height is set by the carry queue and not by its cells, and the top starts at 58.5% against the specification's 64%. With two rows under the queue (60.8%) the readout logic no longer fits beside the queue's read port, and the router overflows at the queue's west corner. The run record Height of the spine gives the trials.
 
-This outline is fixed at RTL freeze. The die is 3066.24 x 2052.54 um, or 6,293,580 um2 inside the 7 mm2 slot, with a ratio of 1.494. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 168.4 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
+The floorplan check passes a start utilization within 2 points of its target. The partition's width moves in steps that keep the copies' origins a whole number of 76.8 um strap pitches apart with a channel of 5 to 25 um between them, so the width of 1495.03 um that 62% needs rounds up to 1511.04 um, and the partition starts at 60.8%. The next narrower width that keeps the channel within 25 um, about 1454 um, would start it near 65%, further from the target.
+
+The outline fixed at RTL freeze, 3066.24 x 2052.54 um or 6,293,580 um2, is the ceiling of the die area in the limits. The final die is 3066.24 x 2041.20 um, or 6,258,830 um2 inside the 7 mm2 slot, with a ratio of 1.502. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 157.08 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -636,7 +680,7 @@ The top-level testbench is written from the specification, not from the RTL, by 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutants that the runs above leave alive change nothing that the ports show, or only an order or a timing that the Interface chapter leaves free. Each is argued from the RTL below and has no test of its own.
+The mutants that the runs above leave alive change nothing that the ports show, or only an order or a timing that the Interface chapter leaves free. Each is argued from the RTL below and has no test of its own, and no simulation compares them with the RTL.
 
 .. list-table::
    :header-rows: 1
