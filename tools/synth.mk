@@ -102,3 +102,38 @@ $(SYNTH_PARTITION)/eq/pass: $(SYNTH_PARTITION)/synth.v tools/eqcheck/shg_partiti
 
 $(SYNTH_TOP)/eq/pass: $(SYNTH_TOP)/synth.v tools/eqcheck/shg_top.yaml
 	$(call run_equivalence,$(SYNTH_TOP),shg_top,--blackbox shg_partition $(RTL_COMMON) $(RTL_IHP))
+
+# the sky130 reference by level, the top with the partition as a black box as on IHP
+SYNTH_SKY130_PARTITION := $(BUILD)/sky130/shg_partition/synth
+SYNTH_SKY130_TOP := $(BUILD)/sky130/shg_top/synth
+SKY130_GATESYN := $(GATESYN)
+
+$(eval $(call stamp,synth_sky130_partition,tools/synth.tcl constraints/shg_partition.func.sdc constraints/shg_partition.ports.sdc constraints/shg_top.sky130.sdc))
+
+.PHONY: synth-sky130-levels
+
+synth: synth-sky130-levels
+synth-sky130-levels: $(SYNTH_SKY130_PARTITION)/sources.txt $(SYNTH_SKY130_TOP)/sources.txt
+
+# the run record holds every source as synthesis read it, with its sum
+$(SYNTH_SKY130_PARTITION)/synth.v $(SYNTH_SKY130_TOP)/synth.v: GATESYN = $(SKY130_GATESYN) --run-record $(@D)/run.json
+
+$(SYNTH_SKY130_PARTITION)/synth.v: $(BUILD)/stamps/rtl_sky130.sha $(BUILD)/stamps/synth_sky130_partition.sha
+	$(call sky130_partition_sdc,$(SKY130_PARTITION_SDC))
+	$(call run_synthesis,$(SYNTH_SKY130_PARTITION),shg_partition,sky130,$(SKY),$(SKY130_PARTITION_SDC),$(RTL_COMMON) $(RTL_SKY130))
+
+$(SYNTH_SKY130_TOP)/synth.v: $(BUILD)/stamps/rtl_sky130.sha $(BUILD)/stamps/synth_sky130.sha
+	$(call run_synthesis,$(SYNTH_SKY130_TOP),shg_top,sky130,$(SKY),constraints/shg_top.sky130.sdc,blackbox=shg_partition $(RTL_COMMON) $(RTL_SKY130))
+
+# sources of a finished run, one "sum  path" a line; a list of 64 entries may be cut short, so it is refused
+$(SYNTH_SKY130_PARTITION)/sources.txt $(SYNTH_SKY130_TOP)/sources.txt: %/sources.txt: %/synth.v
+	$(or $(PYTHON_EXE),python3) -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	  assert record["end"] == "pass" and record["exit_code"] == 0, "the run did not pass"; \
+	  assert len(record["inputs"]) < 64, "the list of inputs may be cut short"; \
+	  print("".join(entry["sha256"] + "  " + entry["path"] + "\n" for entry in record["inputs"] if entry["role"] == "rtl"), end="")' \
+	  $*/run.json > $@.new
+	test -s $@.new
+	mv $@.new $@
+
+# module ports of RTL files, for the check of the two trees
+RTL_PORTS = $(GATESYN) ports
