@@ -1,14 +1,18 @@
 Kits
 ====
 
-Martigues-SHG is built from one RTL tree for two kits. IHP SG13G2 is the kit of the implementation, and sky130 is the kit the design was ported from. Both builds use every file in ``rtl/common`` and differ only in the memory, clock-gate and synchronizer wrappers in ``rtl/ihp`` and ``rtl/sky130``, which the specification lists in its section Memories and wrappers. The IHP build is hardened in two levels. The sky130 build is a reference that is synthesized in one level and run through the full testbench, and it has no layout.
+Martigues-SHG is built from one RTL tree for two kits. IHP SG13G2 is the kit of the implementation, and sky130 is the kit the design was ported from. Both builds read every file in ``rtl/common`` and differ only in the memory, clock-gate and synchronizer wrappers in ``rtl/ihp`` and ``rtl/sky130``, which the specification lists in its section Memories and wrappers. The IHP build is hardened in two levels. The sky130 build is a reference without layout. It is synthesized by level as the IHP build is, and also in one level, and that flat netlist is run through the full testbench.
 
 Cells and macro area
 --------------------
 
+Each level is synthesized on its own: ``shg_partition`` alone, and ``shg_top`` with the partition as a black box. The block counts the top and four copies of the partition.
+
+.. written by make kits-table from the figures of each synthesis, do not edit
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 9 8 8 10 8 10 11
+   :widths: 10 30 10 9 9 11 8 11
 
    * - Kit
      - Level
@@ -18,7 +22,6 @@ Cells and macro area
      - Cell area (mm2)
      - Macros
      - Macro area (mm2)
-     - Die area (mm2)
    * - IHP
      - ``shg_partition``, one copy
      - 26,956
@@ -27,7 +30,6 @@ Cells and macro area
      - 0.419
      - 4
      - 0.600
-     - 1.406
    * - IHP
      - ``shg_top`` without partitions
      - 6,817
@@ -36,7 +38,6 @@ Cells and macro area
      - 0.147
      - 3
      - 0.153
-     -
    * - IHP
      - block, top and four partitions
      - 114,641
@@ -45,25 +46,30 @@ Cells and macro area
      - 1.824
      - 19
      - 2.554
-     - 6.294
    * - sky130
      - ``shg_partition``, one copy
-     -
-     -
+     - 23,250
+     - 6
      - 4,180
-     -
+     - 0.209
      - 8
      - 2.276
-     - no layout
    * - sky130
      - ``shg_top`` without partitions
-     -
-     -
+     - 5,486
+     - 4
      - 2,092
-     -
+     - 0.069
      - 3
      - 0.572
-     - no layout
+   * - sky130
+     - block, top and four partitions
+     - 98,486
+     - 28
+     - 18,812
+     - 0.906
+     - 35
+     - 9.677
    * - sky130
      - block, one level
      - 98,571
@@ -72,9 +78,12 @@ Cells and macro area
      - 0.907
      - 35
      - 9.677
-     - no layout
 
-The cell figures come from ``make synth``, which synthesizes the IHP partition, the IHP top with the partitions as black boxes and the whole sky130 block, and writes them to ``build/work/syn/areas.txt``. The IHP cells are mapped at the slow corner (1.08 V, 125 C) and the sky130 cells at ss (1.60 V, 100 C). The IHP block counts the top and four copies of the partition. The sky130 netlist is flat, so its combinational cells keep no level in their names. Its flops and macros are split by instance name with ``make sky130-levels``, which writes ``build/work/sky130/levels.txt``, and the figures left empty in the sky130 rows cannot be split. Die areas are those of the IHP layout (partition 1511.04 x 930.72 um, block 3066.24 x 2052.54 um). Macro areas are the LEF sizes below.
+.. end of the table written by make kits-table
+
+The table is written into this document by ``make kits-table``. It reads the figures that synthesis writes beside each netlist, in ``build/shg_partition/synth/figures.txt``, ``build/shg_top/synth/figures.txt``, ``build/sky130/shg_partition/synth/figures.txt``, ``build/sky130/shg_top/synth/figures.txt`` and ``build/sky130/synth/figures.txt``, and fails where a figure is missing or a top does not hold exactly four black boxes. The IHP figures are those of the synthesis of the hardened levels, which the target reads and never runs again. The sky130 levels are synthesized by ``make synth-sky130-levels`` and the flat block by ``make synth-sky130``.
+
+The IHP cells are mapped at the slow corner (1.08 V, 125 C) and the sky130 cells at ss (1.60 V, 100 C). The sky130 partition reads the constraints of the IHP partition with the input driver and SRAM derate of ``constraints/shg_top.sky130.sdc``, and ``make synth-sky130-levels`` writes that file into ``build/sky130/shg_partition``. Cell area counts every cell but the macros and black boxes, and macro areas are the LEF sizes below. The IHP layout has a die of 1511.04 x 930.72 um for the partition and 3066.24 x 2041.20 um (6.259 mm2) for the block, and the sky130 build has no layout.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +120,82 @@ The cell figures come from ``make synth``, which synthesizes the IHP partition, 
      - 0.191
      - table or queue, 3
 
-Both kits have 18,812 flops, because synthesis keeps every register as written. The sky130 block has 98,571 cells against 114,641 for IHP, whose partitions are synthesized apart from the top. Its macros take 3.8 times the IHP macro area, because a bank needs two 32x512 macros whose second read port is unused, and a table fills only half the width of a 32x256 macro.
+Both kits have the same flops at every level, because synthesis keeps every register as written. The sky130 macros take 3.8 times the IHP macro area, because a bank needs two 32x512 macros whose second read port is unused, and a table fills only half the width of a 32x256 macro. The flat sky130 block differs from the sum of its levels in the combinational cells and buffers, since each synthesis sizes and buffers its own paths. Split by instance name with ``make sky130-levels`` (``build/work/sky130/levels.txt``), the flat netlist has the same flops and macros in each partition and in the top as the synthesis of that level.
 
-Synthesis estimates the worst setup slack at a clk_core period of 8 ns as -0.344 ns for the IHP partition, 1.410 ns for the IHP top and -5.005 ns for the sky130 block, with wires by fanout and before any repair. The sky130 SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which synthesis reads with a 10% late derate, so every sky130 timing figure is an estimate.
+Synthesis estimates the worst setup slack at a clk_core period of 8 ns as -0.344 ns for the IHP partition, 1.410 ns for the IHP top, -1.754 ns for the sky130 partition, -2.560 ns for the sky130 top and -5.005 ns for the flat sky130 block, with wires by fanout and before any repair. A black box has no timing model, so the tops take a fixed share of the period at the partition pins. The sky130 SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which synthesis reads with a 10% late derate, so every sky130 timing figure is an estimate.
+
+One RTL tree
+------------
+
+``make check-rtl-trees`` shows that both kits are built from one tree. It reads what each synthesis consumed, and takes the file lists of make only where a build confirms them. The sky130 levels are synthesized with a run record, and ``sources.txt`` in their synthesis folders lists every source as synthesis read it, with its SHA-256 sum. The IHP levels and the flat sky130 block have no such record. For them the list that make hands to synthesis is accepted only if the files joined in that order give the content stamp (``build/stamps/rtl_ihp.sha`` or ``build/stamps/rtl_sky130.sha``) from which the netlist was made, and the stamp is older than the netlist. The check runs the steps below on all five builds, prints every fault it finds and fails if any step has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - Passes when
+   * - consumed
+     - the file list of every build is confirmed by its run record or its stamp
+   * - common
+     - every build read every file of ``rtl/common``, and each with the content that the tree holds now
+   * - wrappers
+     - every build read exactly the files of its own kit's folder besides, and both folders hold the same file names
+   * - ports
+     - the wrapper modules have the same names, ports (name, direction, width and order) and parameters on both kits, and none of them is defined in ``rtl/common``
+   * - registers
+     - the register records of the IHP and sky130 netlists of each level list the same registers outside the wrapper instances, and the flat sky130 netlist holds those of its top and of each of the four partitions
+
+Ports are listed by synthesis from the wrapper files at their default parameters. The wrapper instances are found by name in ``rtl/common``, so the register step leaves out the synchronizer stages, which are the only registers inside a wrapper. On the present builds every step passes, four of the five wrapper files differ in their bodies, and ``shg_sync.sv`` is the same on both kits.
+
+::
+
+  pass consumed: 5 builds, each list confirmed by a run record or a stamp
+  pass common: every build read the same 25 files of rtl/common
+  pass wrappers: rtl/ihp 5 files, rtl/sky130 5 files
+  pass ports: 5 wrapper modules with the same ports and parameters on both kits (shg_bank_ram, shg_clock_gate, shg_queue_ram, shg_sync, shg_table_ram), 4 files with other bodies and shg_sync.sv alike
+  pass registers: registers outside the wrappers alike, partition 4180, top 2044, sky130 flat 18812 in the top and 4 partitions
+  result PASS rtl trees: one common tree, wrappers that differ only in their bodies
+
+``make check-rtl-trees-selftest`` first requires the check to pass on the builds. Each case in ``tests/cases/rtl_trees`` is then a sed script on one input of the check (a file list, a register record or a wrapper), and the check must fail on the derived copy in the step that the case names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Input
+     - Step that must fail
+   * - common_file_missing
+     - list of the IHP top
+     - common, no ``shg_map.sv``
+   * - record_file_missing
+     - run record of the sky130 partition
+     - common, no ``shg_skid.sv``
+   * - common_file_changed
+     - run record of the sky130 top
+     - common, another version of ``shg_frame_count.sv``
+   * - other_kit_wrapper
+     - run record of the sky130 top
+     - wrappers, the IHP clock gate read
+   * - wrapper_port_width
+     - ``rtl/sky130/shg_table_ram.sv``
+     - ports, a 9-bit address
+   * - wrapper_port_renamed
+     - ``rtl/sky130/shg_sync.sv``
+     - ports, input ``d`` renamed
+   * - wrapper_parameter
+     - ``rtl/ihp/shg_sync.sv``
+     - ports, parameter renamed
+   * - wrapper_module_renamed
+     - ``rtl/sky130/shg_queue_ram.sv``
+     - ports, no ``shg_queue_ram`` on sky130
+   * - partition_register_missing
+     - registers of the sky130 partition
+     - registers, one register fewer than on IHP
+   * - flat_copy_register_missing
+     - registers of the flat sky130 block
+     - registers, one register fewer in ``u_partition2``
 
 Testbench on the sky130 build
 -----------------------------

@@ -105,3 +105,7 @@ check-credit:
 
 check-credit-selftest:
 	@$(CREDIT_ENVIRONMENT) scripts/credit/run.sh selftest $(sort $(wildcard tests/cases/credit/*.sed))
+
+# one RTL tree for both kits, with its settings in mk/sky130.mk
+check-rtl-trees check-rtl-trees-selftest: $(SYNTH_SKY130_PARTITION)/sources.txt $(SYNTH_SKY130_TOP)/sources.txt
+	@$(TREES_ENVIRONMENT) scripts/rtl_trees/run.sh $(if $(filter check-rtl-trees,$@),check,selftest $(TREES_CASES))

@@ -89,3 +89,76 @@ $(SKY130_SIM)/levels.txt: $(SKY130_NETLIST) $(SKY130_SRAM_LEF)
 	    printf "%-12s %8d %7d %15.1f\n", "total", total_flops, total_macros, total_area }' \
 	  $(SKY130_SRAM_LEF) $(SKY130_NETLIST) > $@.new
 	mv $@.new $@
+
+# the partition's constraints with the input driver and SRAM derate of shg_top.sky130.sdc
+SKY130_PARTITION_SDC := $(BUILD)/sky130/shg_partition/shg_partition.sky130.sdc
+
+# $(1) file
+define sky130_partition_sdc
+	mkdir -p $(dir $(1))
+	driver=$$(sed -n 's/^set driver_cell //p' constraints/shg_top.sky130.sdc); test -n "$$driver" || exit 1; \
+	sed -e '/^source .*shg_partition\.ports\.sdc\]$$/{r constraints/shg_partition.ports.sdc' -e 'd;}' constraints/shg_partition.func.sdc \
+	  | sed "s/-lib_cell sg13g2_buf_4 /-lib_cell $$driver /" > $(1)
+	grep '^set_timing_derate .*sky130_sram' constraints/shg_top.sky130.sdc >> $(1)
+	! grep -q 'sg13g2\|^source .*shg_partition' $(1)
+endef
+
+# cells and macros of each level on both kits, from the figures of each synthesis, into doc/kits.rst
+# the IHP figures are read as they stand, because the hardened levels must not be synthesized again for a table
+KITS_FIGURES := $(SYNTH_PARTITION)/figures.txt $(SYNTH_TOP)/figures.txt \
+  $(SYNTH_SKY130_PARTITION)/figures.txt $(SYNTH_SKY130_TOP)/figures.txt $(SYNTH_SKY130)/figures.txt
+KITS_TABLE := $(BUILD)/sky130/kits_table.rst
+
+.PHONY: kits-table
+
+kits-table: $(KITS_TABLE)
+	awk 'FILENAME == ARGV[1] { table = table $$0 "\n"; next } \
+	  /^\.\. written by make kits-table/ { print; print ""; printf "%s\n", table; skip = 1; found++; next } \
+	  /^\.\. end of the table written by make kits-table/ { skip = 0; ended++ } \
+	  !skip { print } \
+	  END { if (found != 1 || ended != 1) { print "doc/kits.rst needs one pair of the table marks" > "/dev/stderr"; exit 1 } }' \
+	  $(KITS_TABLE) doc/kits.rst > $(KITS_TABLE).doc
+	mv $(KITS_TABLE).doc doc/kits.rst
+	cat $(KITS_TABLE)
+
+$(KITS_TABLE): $(SYNTH_PARTITION)/figures.txt $(SYNTH_TOP)/figures.txt \
+  $(SYNTH_SKY130_PARTITION)/sources.txt $(SYNTH_SKY130_TOP)/sources.txt $(SYNTH_SKY130)/synth.v
+	mkdir -p $(@D)
+	awk 'FNR == 1 { file++ } { value[file, $$1] = $$2; seen[file, $$1] = 1 } \
+	  function grouped(number, text) { number = sprintf("%d", number); text = ""; \
+	    while (length(number) > 3) { text = "," substr(number, length(number) - 2) text; number = substr(number, 1, length(number) - 3) } \
+	    return number text } \
+	  function row(kit, level, cells, buffers, flops, cell_area, macros, macro_area) { \
+	    printf "   * - %s\n     - %s\n     - %s\n     - %s\n     - %s\n     - %.3f\n     - %s\n     - %.3f\n", kit, level, \
+	      grouped(cells), grouped(buffers), grouped(flops), cell_area / 1e6, grouped(macros), macro_area / 1e6 } \
+	  function level(kit, name, file) { \
+	    row(kit, name, value[file, "cells"], value[file, "buffers"], value[file, "flops"], value[file, "cell_area_um2"], \
+	      value[file, "macros"], value[file, "macro_area_um2"]) } \
+	  function block(kit, partition, top) { \
+	    row(kit, "block, top and four partitions", 4 * value[partition, "cells"] + value[top, "cells"], \
+	      4 * value[partition, "buffers"] + value[top, "buffers"], 4 * value[partition, "flops"] + value[top, "flops"], \
+	      4 * value[partition, "cell_area_um2"] + value[top, "cell_area_um2"], 4 * value[partition, "macros"] + value[top, "macros"], \
+	      4 * value[partition, "macro_area_um2"] + value[top, "macro_area_um2"]) } \
+	  END { \
+	    split("cells buffers flops cell_area_um2 macros macro_area_um2 blocks", names, " "); \
+	    for (file = 1; file <= 5; file++) for (name in names) if (!seen[file, names[name]]) { \
+	      print "no " names[name] " in " ARGV[file] > "/dev/stderr"; exit 1 } \
+	    if (value[1, "blocks"] != 0 || value[3, "blocks"] != 0 || value[5, "blocks"] != 0 || value[2, "blocks"] != 4 || value[4, "blocks"] != 4) { \
+	      print "each top must hold the four partitions as black boxes, and no other level any" > "/dev/stderr"; exit 1 } \
+	    print ".. list-table::\n   :header-rows: 1\n   :widths: 10 30 10 9 9 11 8 11\n"; \
+	    print "   * - Kit\n     - Level\n     - Cells\n     - Buffers\n     - Flops\n     - Cell area (mm2)\n     - Macros\n     - Macro area (mm2)"; \
+	    level("IHP", "``shg_partition``, one copy", 1); level("IHP", "``shg_top`` without partitions", 2); block("IHP", 1, 2); \
+	    level("sky130", "``shg_partition``, one copy", 3); level("sky130", "``shg_top`` without partitions", 4); block("sky130", 3, 4); \
+	    level("sky130", "block, one level", 5) }' \
+	  $(KITS_FIGURES) > $@.new
+	mv $@.new $@
+
+# one common RTL tree, from the files that each synthesis read and the registers of its netlist
+# the IHP syntheses are read as they stand and never started from here
+TREES_CASES := $(sort $(wildcard tests/cases/rtl_trees/*.sed))
+TREES_ENVIRONMENT = TREES_BUILD=$(BUILD)/sky130/rtl_trees TREES_PYTHON=$(or $(PYTHON_EXE),python3) TREES_PORTS="$(RTL_PORTS)" \
+  TREES_FILES_ihp="$(RTL_COMMON) $(RTL_IHP)" TREES_FILES_sky130="$(RTL_COMMON) $(RTL_SKY130)" \
+  TREES_BUILDS="ihp:partition:$(SYNTH_PARTITION):$(BUILD)/stamps/rtl_ihp.sha ihp:top:$(SYNTH_TOP):$(BUILD)/stamps/rtl_ihp.sha \
+  sky130:partition:$(SYNTH_SKY130_PARTITION): sky130:top:$(SYNTH_SKY130_TOP): sky130:flat:$(SYNTH_SKY130):$(BUILD)/stamps/rtl_sky130.sha"
+
+.PHONY: check-rtl-trees check-rtl-trees-selftest

@@ -53,6 +53,9 @@ step function-top signoff_function shg_top
 # synthesis of both levels and its proof against the RTL
 step synthesis make THREADS="$threads" synth-partition synth-top eq-partition eq-top
 
+# the sky130 reference by level and flat, and one RTL tree for both kits
+step rtl-trees make THREADS="$threads" synth-sky130 synth-sky130-levels check-rtl-trees check-rtl-trees-selftest
+
 # the layout flow at full size, as far as each level goes
 step flow-partition make THREADS="$threads" partition-final partition-views
 step flow-top make THREADS="$threads" top-final top-views
