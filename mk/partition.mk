@@ -22,7 +22,8 @@ $(eval $(call stamp,partition_place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.t
 $(eval $(call stamp,partition_cts,$(PARTITION_SETUP) $(PARTITION_FLOW)/cts.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/place/place.odb))
 $(eval $(call stamp,partition_grt,$(PARTITION_SETUP) $(PARTITION_FLOW)/grt.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/cts/cts.odb))
 $(eval $(call stamp,partition_route,$(PARTITION_SETUP) flow/lib/eco.tcl $(PARTITION_FLOW)/route.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/grt/grt.odb))
-$(eval $(call stamp,partition_final,$(PARTITION_SETUP) $(PARTITION_FLOW)/final.tcl $(PARTITION_BUILD)/route/route.odb))
+$(eval $(call stamp,partition_eco,$(PARTITION_SETUP) flow/lib/eco.tcl $(PARTITION_FLOW)/eco.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/route/route.odb))
+$(eval $(call stamp,partition_final,$(PARTITION_SETUP) $(PARTITION_FLOW)/final.tcl $(PARTITION_BUILD)/eco/eco.odb))
 $(eval $(call stamp,partition_views,$(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl $(PARTITION_FLOW)/timing_model.tcl $(PARTITION_SDC_FILES) $(PARTITION_VIEW_ODB)))
 $(eval $(call stamp,partition_picture,flow/lib/picture.tcl $(PARTITION_BUILD)/place/place.def))
 
@@ -33,12 +34,13 @@ $(BUILD)/stamps/partition_place.sha: $(PARTITION_BUILD)/pdn/pdn.odb
 $(BUILD)/stamps/partition_cts.sha: $(PARTITION_BUILD)/place/place.odb
 $(BUILD)/stamps/partition_grt.sha: $(PARTITION_BUILD)/cts/cts.odb
 $(BUILD)/stamps/partition_route.sha: $(PARTITION_BUILD)/grt/grt.odb
-$(BUILD)/stamps/partition_final.sha: $(PARTITION_BUILD)/route/route.odb
+$(BUILD)/stamps/partition_eco.sha: $(PARTITION_BUILD)/route/route.odb
+$(BUILD)/stamps/partition_final.sha: $(PARTITION_BUILD)/eco/eco.odb
 $(BUILD)/stamps/partition_views.sha: $(PARTITION_VIEW_ODB)
 $(BUILD)/stamps/partition_picture.sha: $(PARTITION_BUILD)/place/place.odb
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-cts partition-grt partition-route
-.PHONY: partition-final partition-views partition-pictures partition-picture place route
+.PHONY: partition-eco partition-final partition-views partition-pictures partition-picture place route
 
 partition-floorplan: $(PARTITION_BUILD)/floorplan/floorplan.odb
 partition-pdn: $(PARTITION_BUILD)/pdn/pdn.odb
@@ -46,6 +48,7 @@ partition-place: $(PARTITION_BUILD)/place/place.odb partition-pictures
 partition-cts: $(PARTITION_BUILD)/cts/cts.odb
 partition-grt: $(PARTITION_BUILD)/grt/grt.odb
 partition-route: $(PARTITION_BUILD)/route/route.odb
+partition-eco: $(PARTITION_BUILD)/eco/eco.odb
 partition-final: $(PARTITION_FINAL).gds
 partition-views: $(PARTITION_BUILD)/views/$(PARTITION).lef $(foreach corner,slow typ fast,$(PARTITION_BUILD)/views/$(PARTITION)_$(corner).lib)
 partition-pictures: $(PARTITION_BUILD)/pictures/place.png
@@ -79,6 +82,11 @@ $(PARTITION_BUILD)/grt/grt.odb: $(BUILD)/stamps/partition_grt.sha
 $(PARTITION_BUILD)/route/route.odb: $(BUILD)/stamps/partition_route.sha
 	mkdir -p $(@D)
 	$(PNR_RUN) $(PARTITION_FLOW)/route.tcl > $(@D)/route.log 2>&1 || { tail -n 40 $(@D)/route.log; rm -f $@; exit 1; }
+
+$(PARTITION_BUILD)/eco/eco.odb: $(BUILD)/stamps/partition_eco.sha
+	mkdir -p $(@D)
+	$(PNR_RUN) $(PARTITION_FLOW)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 40 $(@D)/eco.log; rm -f $@; exit 1; }
+	cat $(@D)/eco.rpt
 
 $(PARTITION_FINAL).odb $(PARTITION_FINAL).def &: $(BUILD)/stamps/partition_final.sha
 	mkdir -p $(@D)

@@ -20,7 +20,8 @@ $(eval $(call stamp,top_pdn,$(TOP_COMMON) $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/floor
 $(eval $(call stamp,top_place,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_BUILD)/pdn/shg_top.odb))
 $(eval $(call stamp,top_cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/place/shg_top.odb))
 $(eval $(call stamp,top_route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_BUILD)/cts/shg_top.odb))
-$(eval $(call stamp,top_final,$(TOP_COMMON) $(TOP_FLOW)/final.tcl $(TOP_BUILD)/route/shg_top.odb))
+$(eval $(call stamp,top_eco,$(TOP_COMMON) $(TOP_FLOW)/eco.tcl $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST) $(TOP_BUILD)/route/shg_top.odb))
+$(eval $(call stamp,top_final,$(TOP_COMMON) $(TOP_FLOW)/final.tcl $(TOP_BUILD)/eco/shg_top.odb))
 $(eval $(call stamp,top_picture_place,$(TOP_FLOW)/picture.tcl $(TOP_BUILD)/place/shg_top.def))
 
 # synthesis writes the flow's SDC beside the netlist
@@ -31,22 +32,24 @@ $(BUILD)/stamps/top_pdn.sha: $(TOP_BUILD)/floorplan/shg_top.odb
 $(BUILD)/stamps/top_place.sha: $(TOP_BUILD)/pdn/shg_top.odb
 $(BUILD)/stamps/top_cts.sha: $(TOP_BUILD)/place/shg_top.odb
 $(BUILD)/stamps/top_route.sha: $(TOP_BUILD)/cts/shg_top.odb
-$(BUILD)/stamps/top_final.sha: $(TOP_BUILD)/route/shg_top.odb
+$(BUILD)/stamps/top_eco.sha: $(TOP_BUILD)/route/shg_top.odb
+$(BUILD)/stamps/top_final.sha: $(TOP_BUILD)/eco/shg_top.odb
 $(BUILD)/stamps/top_picture_place.sha: $(TOP_BUILD)/place/shg_top.odb
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-final top-pictures top-picture place route
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-pictures top-picture place route
 top-floorplan: $(TOP_BUILD)/floorplan/shg_top.odb
 top-pdn: $(TOP_BUILD)/pdn/shg_top.odb
 top-place: $(TOP_BUILD)/place/shg_top.odb
 top-cts: $(TOP_BUILD)/cts/shg_top.odb
 top-route: $(TOP_BUILD)/route/shg_top.odb
+top-eco: $(TOP_BUILD)/eco/shg_top.odb
 top-final: $(TOP_BUILD)/final/shg_top.gds
 top-pictures: $(TOP_BUILD)/pictures/place.png
-top-picture: doc/pictures/shg_top.png
+top-picture: doc/pictures/shg_top.png doc/pictures/shg_top_spine_west.png doc/pictures/shg_top_spine_east.png
 place: top-place top-pictures
 route: top-route
 
-$(foreach stage,floorplan pdn place cts route final,$(TOP_BUILD)/$(stage)/shg_top.odb) $(TOP_BUILD)/final/shg_top.def $(TOP_BUILD)/final/shg_top.v: THREADS = $(TOP_THREADS)
+$(foreach stage,floorplan pdn place cts route eco final,$(TOP_BUILD)/$(stage)/shg_top.odb) $(TOP_BUILD)/final/shg_top.def $(TOP_BUILD)/final/shg_top.v: THREADS = $(TOP_THREADS)
 
 # $(1) stage, $(2) database of the stage before
 define top_stage
@@ -76,8 +79,12 @@ $(TOP_BUILD)/route/shg_top.odb: $(BUILD)/stamps/top_route.sha
 	$(call top_stage,route,$(TOP_BUILD)/cts/shg_top.odb)
 	cat $(TOP_BUILD)/route/route.rpt
 
+$(TOP_BUILD)/eco/shg_top.odb: $(BUILD)/stamps/top_eco.sha
+	$(call top_stage,eco,$(TOP_BUILD)/route/shg_top.odb)
+	cat $(TOP_BUILD)/eco/eco.rpt
+
 $(TOP_BUILD)/final/shg_top.odb $(TOP_BUILD)/final/shg_top.def $(TOP_BUILD)/final/shg_top.v &: $(BUILD)/stamps/top_final.sha
-	$(call top_stage,final,$(TOP_BUILD)/route/shg_top.odb)
+	$(call top_stage,final,$(TOP_BUILD)/eco/shg_top.odb)
 	cat $(TOP_BUILD)/final/final.rpt
 
 # GDS of the final layout with the partitions, the kit's cells and the SRAMs merged in
@@ -115,6 +122,13 @@ doc/pictures/shg_top.png: $(TOP_BUILD)/final/shg_top.def $(TOP_FLOW)/picture.tcl
 	$(TOP_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/pictures/final.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/pictures/final.log; exit 1; }
+
+# close views of both ends of the spine
+doc/pictures/shg_top_spine_%.png: $(TOP_BUILD)/final/shg_top.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D) $(TOP_BUILD)/pictures
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_VIEW=spine_$* \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/pictures/spine_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/pictures/spine_$*.log; exit 1; }
 
 # hand-off views of the top: LEF, parasitics and final netlist in one session, then
 # each corner's Liberty view in a session of its own, from an SDC without the

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 file mkdir $build/final
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 setup_wires
 

@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_lib/eco.tcl
+
+# the changed nets read longer once routed in detail than on their global routes,
+# so hold is repaired to 0.02 ns
+set setup_margin 0.0
+set eco_hold_margin 0.02
+# sign-off's slow corner takes the extracted capacitance times 1.12, so the limits
+# keep a fifth in hand
+set repair_margin 20
+
+load_stage $::env(STAGE_IN) 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+# items on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/shg_top.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/shg_top.spef
+}
+set before [eco_items]
+append_violators $out/eco_violators.rpt before
+set changes [dict create added {} resized {} moved {} removed {}]
+set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0]
+
+if {[eco_item_count $before] == 0} {
+  write_stage $out
+  set after $before
+} else {
+  remove_fillers
+  set snapshot [cell_snapshot $block]
+  set unwired [unwired_nets $block]
+  global_route -start_incremental
+
+  # repairs
+  # pin swaps, clones and removed buffers would rewire cells that keep their place,
+  # so the repairs only insert and resize
+  if {[eco_item_count $before {slew capacitance fanout}] > 0} {
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+  }
+  if {[eco_item_count $before setup] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+  }
+  if {[eco_item_count $before hold] > 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+  }
+  place_changed_cells $block $snapshot
+  set changes [changed_cells $block $snapshot]
+
+  # changed nets routed again
+  remove_changed_wires $block $snapshot
+  set rerouted 0
+  foreach name [dict keys [unwired_nets $block]] {
+    if {![dict exists $unwired $name]} {
+      incr rerouted
+    }
+  }
+  dict set figures nets_rerouted $rerouted
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  dict set figures antenna_violations [check_antennas -report_file $out/antenna.rpt]
+  set file [open $out/drc.rpt]
+  dict set figures router_violations [regexp -all {violation type} [read $file]]
+  close $file
+
+  # the database is written ahead of extraction, which drops the router's patches
+  write_stage $out
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/shg_top.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/shg_top.spef
+  }
+  set after [eco_items]
+  append_violators $out/eco_violators.rpt after
+}
+write_eco_report $out $before $after $changes $figures
