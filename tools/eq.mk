@@ -1,7 +1,7 @@
 # equivalence of the layout's last netlist to the RTL
 EQ_FINAL := $(BUILD)/work/eq_final
 EQ_FINAL_NET_partition := $(BUILD)/shg_partition/final/shg_partition.v
-EQ_FINAL_NET_top := $(BUILD)/shg_top/route/shg_top.v
+EQ_FINAL_NET_top := $(BUILD)/shg_top/final/shg_top.v
 EQ_FINAL_REF_top := --blackbox shg_partition
 
 .PHONY: eq-final eq-final-partition eq-final-top
