@@ -6,28 +6,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
-        grep -E '^(PASS|FAIL|ERROR|OPEN)  |^SIGNOFF|^figures:' "$log" | sed 's/^/   | /'
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 30 "$log" | sed 's/^/   | /'
-    fi
-}
+step_logs=build/ci
+mkdir -p "$step_logs"
+source scripts/lib/steps.sh
 
 signoff_function() {
     local level=$1
@@ -85,9 +66,4 @@ step antenna make THREADS="$threads" check-antenna check-antenna-selftest
 # the last netlist of the flow against the RTL
 step equivalence make THREADS="$threads" eq-final
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+close_steps
