@@ -352,7 +352,7 @@ Floorplan
     | (column) | SW logic       | ch | SE logic       | (column) |
     +----------+----------------+----+----------------+----------+
 
-The first die outline was about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. At RTL freeze it was fixed from the measured utilization at 3066.24 x 2052.54 um, or 6,293,580 um2 (ratio 1.494), which the limits keep as the ceiling of the die area. The spine was then lowered to three rows under the carry queue, so the die is 3066.24 x 2041.20 um, or 6,258,830 um2 (ratio 1.502), as derived in the section Sizes and margins.
+The first die outline was about 3180 x 2120 um, a 3:2 rectangle of 6.74 mm2. At RTL freeze it was fixed from the measured utilization at 3066.24 x 2052.54 um, or 6,293,580 um2 (ratio 1.494), which the limits keep as the ceiling of the die area. The spine was then lowered to three rows under the carry queue, so the die is 3066.24 x 2041.20 um, or 6,258,809 um2 (ratio 1.502), as derived in the section Sizes and margins.
 
 Partitions
 ~~~~~~~~~~
@@ -535,7 +535,7 @@ The top is about a third of its estimate, so the spine's height is set by the ca
 
 The floorplan check passes a start utilization within 2 points of its target. The partition's width moves in steps that keep the copies' origins a whole number of 76.8 um strap pitches apart with a channel of 5 to 25 um between them, so the width of 1495.03 um that 62% needs rounds up to 1511.04 um, and the partition starts at 60.8%. The next narrower width that keeps the channel within 25 um, about 1454 um, would start it near 65%, further from the target.
 
-The outline fixed at RTL freeze, 3066.24 x 2052.54 um or 6,293,580 um2, is the ceiling of the die area in the limits. The final die is 3066.24 x 2041.20 um, or 6,258,830 um2 inside the 7 mm2 slot, with a ratio of 1.502. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 157.08 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
+The outline fixed at RTL freeze, 3066.24 x 2052.54 um or 6,293,580 um2, is the ceiling of the die area in the limits. The final die is 3066.24 x 2041.20 um, or 6,258,809 um2 inside the 7 mm2 slot, with a ratio of 1.502. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 157.08 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
 
 Port budgets
 ~~~~~~~~~~~~

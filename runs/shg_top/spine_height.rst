@@ -79,4 +79,4 @@ With two rows the readout logic does not fit beside port B, even under the whole
 Result
 ------
 
-The spine of run 12 is kept: three rows under the queue, a spine of 157.08 um and a die of 3066.24 x 2041.20 um (6,258,830 um2, ratio 1.502), which is inside the die-area goal of the limits. The top starts at 58.49% against the specification's 64%. The sign-off layout and timing groups passed on it (setup +0.483 ns, hold +0.106 ns). The miss stays in signoff/pending as floorplan_top_utilization, with the queue macro's height and its pin edge as the cause, and the top's cells at about a third of the estimate.
+The spine of run 12 is kept: three rows under the queue, a spine of 157.08 um and a die of 3066.24 x 2041.20 um (6,258,809 um2, ratio 1.502), which is inside the die-area goal of the limits. The top starts at 58.49% against the specification's 64%. The sign-off layout and timing groups passed on it (setup +0.483 ns, hold +0.106 ns). The miss stays in signoff/pending as floorplan_top_utilization, with the queue macro's height and its pin edge as the cause, and the top's cells at about a third of the estimate.

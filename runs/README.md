@@ -15,14 +15,22 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 9 | shg_partition | 0f782e4 | GDS, whole sign-off with --record after the bench run carry_handover, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 | 10 | shg_top | eb05872 | GDS, whole sign-off compared with the record, SIGNOFF PASS | +0.529 | 0 | +0.110 | 0 | 0 | 11,715 | 220,399 |
 | 11 | shg_partition | 0f782e4 | GDS, whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
+| 12 | shg_top | 1fd8596 | GDS, spine 157.08 um with three rows under the queue, sign-off layout and timing groups | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
+| 13 | shg_top | 1fd8596, two rows under the queue | global route, spine 153.30 um, failed | +0.284 | | -1.014 | 2,390 | | | |
+| 14 | shg_top | 1fd8596, two rows and the readout fenced | placement, failed (fence 16,157 um2 of rows for 18,668 um2) | | | | | | | |
+| 15 | shg_partition | 081313d | GDS through the ECO stage (nothing to fix), whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
+| 16 | shg_top | 081313d | GDS through the ECO stage (nothing to fix), whole sign-off with --record, SIGNOFF PASS | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
 
-Runs 4, 5 and 7 to 11 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3 give the flow's own reports.
+Runs 4, 5, 7 to 12 and 15 on give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
 - [shg_partition/channel_regions.rst](shg_partition/channel_regions.rst): the channels between the banks are fenced to their own read-modify-write datapath (runs 1 and 2)
-- [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization (run 3)
+- [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization, and the attempts at its causes (runs 3, 12 to 14)
 - [shg_top/first_signoff.rst](shg_top/first_signoff.rst): the top's first whole sign-off, its failures and what could not finish (run 6)
 - [shg_partition/first_signoff.rst](shg_partition/first_signoff.rst): the partition's first whole sign-off, its DRC, electrical and gate-level failures and their fixes (run 4)
 - [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's whole sign-off on its final layout, SIGNOFF PASS (runs 7, 9 and 11)
 - [shg_top/final_signoff.rst](shg_top/final_signoff.rst): the top's whole sign-off on its final layout with the signed-off partitions inside, SIGNOFF PASS, and the own checks on the same layouts (runs 8 and 10)
+- [eco_stage.rst](eco_stage.rst): the ECO stage of each level on its routed database, with nothing to fix on the final layouts and a planted case that it repaired
+- [final_outline_signoff.rst](final_outline_signoff.rst): the whole sign-off of both levels on the final outline under the die-area goals, SIGNOFF PASS, and the own checks on the same layouts (runs 15 and 16)
+- [worst_paths.rst](worst_paths.rst): where the worst setup and hold paths of each level and of the flat timing run, and what limits them
