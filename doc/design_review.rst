@@ -85,8 +85,8 @@ The plan was reviewed before design work, and its later changes again, each time
      - sign-off power grid and LVS checks at the top
    * - R19. At 17 um2 a cell the first partition and spine sit near 54% and 51% utilization, against 62% and 64%.
      - minor
-     - Accepted. The floorplan is sized from the first synthesis's cell area, and the outline is fixed at RTL freeze.
-     - floorplan check of the flow (utilization)
+     - Accepted. The floorplan is sized from the first synthesis's cell area, and the outline is fixed at RTL freeze. The partition starts at 60.8%. The top starts at 58.5%, because the carry queue sets the spine's height, and that miss stays open.
+     - floorplan check (utilization), run record Height of the spine
    * - S1. A second carry from one bank overwrites the first while the record path is blocked, because a read-modify-write started before the bank stopped can still wrap.
      - serious
      - Accepted. Each bank has two carry registers, and an entry is picked only when the free registers outnumber the earlier read-modify-writes that may still wrap.
