@@ -3,27 +3,25 @@ Integration notes
 
 Martigues-SHG is delivered as one hardened block, ``shg_top`` with its four partitions inside, for a 7 mm2 slot of the acquisition chip. It takes coincidence events from the sorter on its west edge in clk_core and sends carry and residual records to the board on its east edge in clk_rdo. The block uses the layers up to TopMetal1 and leaves TopMetal2 to the chip. Ports, word formats and behaviour are specified in the Interface chapter.
 
-Outline and pins
-----------------
+Figures in these notes come from three sources. Pins, outline and supply straps are read from the final DEF of each level by ``make pin-tables``. Insertion delay, slack, IR drop and power are read from the report of the last whole sign-off run of each level by ``make signoff-figures``, which identifies each report by the checksum of the GDS that it judged. Both targets are run again whenever a layout changes, so the generated tables follow the layout without editing. The standalone slack under Hand-off views was measured by ``make check-views`` on the same layouts.
 
-The outline is a rectangle of 3066.24 x 2052.54 um (6,293,580 um2, a ratio of 1.494), fixed at RTL freeze. All signal pins lie on the west and east edges, within the height of the spine (168.4 um) at the middle of the die. The north and south edges have no pins.
+Outline and orientation
+-----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 68 20
+The block is a rectangle, specified in its drawn orientation (R0): the event port on the west edge, the readout port on the east edge and no pin on the north or south edge. The die size of the final layout heads its pin table below, and the sign-off figures give the size that the last sign-off judged.
 
-   * - Edge
-     - Pins
-     - Count
-   * - west
-     - clk_core, rst_core_n, evt_valid, evt_ready, evt_keep[1:0], evt_data[63:0], scan_en, test_mode, scan_in[27:0], scan_out[27:0]
-     - 128
-   * - east
-     - clk_rdo, rst_rdo_n, rdo_valid, rdo_ready, rdo_data[63:0]
-     - 68
-   * - north, south
-     - none
-     - 0
+The block must be placed in this orientation. Its supply straps run north to south on TopMetal1, so the chip's TopMetal2 feed crosses them east to west, and the LEF declares no symmetry. A mirrored or turned placement has not been checked. Inside the block the partitions stand R0 (north-west), MY (north-east), MX (south-west) and R180 (south-east).
+
+Pins
+----
+
+All signal pins are on the west and east edges, at the middle of the die beside the spine. The table groups a bus into one row where its bits follow one another on one edge and layer at one pitch.
+
+.. include:: generated/shg_top_pins.rst
+
+The partition's own pin table is given for reference, because the partition is also handed over as a block of its own. All of its pins face the spine.
+
+.. include:: generated/shg_partition_pins.rst
 
 The port timing below is what the block is built and signed off against. The external delays are those the chip must meet outside the block, and the budget is what the block uses inside it.
 
@@ -51,30 +49,25 @@ The port timing below is what the block is built and signed off against. The ext
      - clk_rdo
      - output 4.5 ns
      - 5.2 ns, flop to pin
+   * - scan_in, scan_out
+     - the chain's clock
+     - a quarter of the period each way
+     - the rest of the period
+   * - rst_core_n, rst_rdo_n
+     - none
+     - at most 8.0 ns from the pins to the synchronizers
+     - not timed against a clock
 
 Each port is timed with an sg13g2_buf_4 driving it and a load of 20 fF. Every signal output is driven from a flop, and the first flops of every input are placed at the pins.
 
 Power
 -----
 
-The supply pins VDD and VSS are the vertical TopMetal1 straps of the top level. They run across the die at one pitch, VDD and VSS alternating at half of it. The chip feeds them from its TopMetal2 grid with vias where the two cross. Nothing of the block is drawn on TopMetal2, so the kit's TopMetal2 spacing rule (TM2.bR) over the block concerns only the lines and straps of the chip.
+The supply pins VDD and VSS are the TopMetal1 straps of the top level, listed at the end of its pin table. They run across the die at a pitch of 76.80 um, 3.20 um wide, with VDD and VSS alternating at half the pitch, and the pin table gives the centre of each net's first and last strap from the west edge. The partitions' straps lie on the same tracks. The chip feeds the straps from its TopMetal2 grid with TopVia2 where its lines cross them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+Nothing of the block is drawn on TopMetal2 (``make check-tm2``), so the kit's rule TM2.bR over the block concerns only the chip's own lines. The chip must keep 5 um between two TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um, its VDD and VSS feed lines over the block included.
 
-   * - Item
-     - Value
-   * - strap pitch of VDD (and of VSS)
-     - 76.80 um, TopMetal1 straps 3.2 um wide, the first VDD strap 25.92 um from the west edge of the R0 partition and VSS half a pitch further
-   * - static IR drop, top level, from its TopMetal1 pins
-     - at most 1.0% of the supply, 0.061% of VDD measured
-   * - static IR drop, each partition, from its TopMetal1 pins
-     - at most 1.0% of the supply, 0.042% of VDD measured
-   * - power at the sustained workload
-     - 52.63 mW, of which 11.00 mW in each partition
-
-The block's limit of 2% static drop per rail is shared between its two levels, because their drops add. The drop in the grid of the chip above the feed points is not part of it.
+The specification's limit of 2% static drop per rail is shared between the two levels, because their drops add. Each level has 1.0%, the partition measured from its own TopMetal1 pins and the top from its TopMetal1 pins, where the chip feeds it. The drop in the chip's grid above the feed points is not part of the block's share. ``make check-ir-sum`` adds the two levels' measured drops and holds the sum to 2%. The measured drops and the power are in the sign-off figures under Clocks. The power is that of the testbench's workload, and the top's figure includes its four partitions.
 
 Clocks
 ------
@@ -99,25 +92,11 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to clk_core
 
-The event-port budgets count from the mean clock arrival at the top's registers. The chip must balance its clock so that the sorter's registers are clocked at that mean, and the block publishes its insertion delay for this. The partitions' registers are balanced to the same mean inside the block. The readout port is timed the same way against clk_rdo.
+The port budgets count from the mean clock arrival at the top's registers, which is the reference of every port delay in the constraints. The chip must balance its clock so that the sorter's and the board's registers are clocked at that mean, and the block publishes its insertion delay, pin to mean arrival, for this. The partitions' registers are balanced to the same mean inside the block, and the partition's own insertion delay is the budget that the top's tree balances. Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+The hand-off constraints name the reference explicitly. Each clock's port delays are given with ``-reference_pin`` at one register of the level, the one whose arrival stays nearest the mean at every corner, so a timer with the hand-off netlist and parasitics times the ports against the mean without any helper. The SDC's first lines name that register and give the mean and its own arrival at each corner.
 
-   * - Insertion delay, pin to mean arrival at the top's registers
-     - slow corner
-     - fast corner
-   * - clk_core
-     - 2.661 ns
-     - 1.138 ns
-   * - clk_rdo
-     - 0.838 ns
-     - 0.357 ns
-
-The figures, the drops and the power come from the whole sign-off runs of both levels on their final layouts (runs 7 and 8 in the table of runs). The power is that of the testbench's workload in a simulation without cell delays.
-
-Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
+.. include:: generated/signoff_figures.rst
 
 Resets
 ------
@@ -136,7 +115,7 @@ Resets
      - 16 clk_rdo cycles
      - the readout starts again with a complete beat, and records in the carry queue at the reset are lost
 
-Both resets are active low, asserted asynchronously and released through synchronizers inside the block, so the chip needs no reset synchronizer for them. At power-up both resets are held low until both clocks run, and for at least their minimum times after that. They can be released in either order. After a core reset the board's software must load the ring-pair table and the quarter index again, because both are cleared. A readout reset alone keeps the tables and counts. It loses the records in the carry queue, and the rest of a frame whose dump it cuts (Interface, section Resets). While test_mode is high both resets are held inactive.
+Both resets are active low, asserted asynchronously and released through synchronizers inside the block, so the chip needs no reset synchronizer for them. At power-up both resets are asserted together, held low until both clocks run, and held for at least their minimum times after that. They can then be released in either order. After a core reset the board's software must load the ring-pair table and the quarter index again, because both are cleared. A readout reset alone keeps the tables and counts. It loses the records in the carry queue, and the rest of a frame whose dump it cuts (Interface, section Resets). While test_mode is high both resets are held inactive.
 
 Modes and scan
 --------------
@@ -158,7 +137,7 @@ Modes and scan
      - 1
      - both at 25 MHz
 
-The block is full scan, with clock gates opened by test_mode. It has 28 chains without compression, and each chain stays inside one clock domain.
+In functional use the chip must hold scan_en and test_mode low. The block is full scan, with clock gates opened by test_mode. It has 28 chains without compression, and each chain stays inside one clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -181,30 +160,136 @@ The block is full scan, with clock gates opened by test_mode. It has 28 chains w
      - clk_rdo
      - 301
 
-Chain n runs from scan_in[n] to scan_out[n]. All scan pins are on the west edge, including those of chain 27, whose registers lie at the east end of the spine. No chain is longer than about 1,000 flops.
+Chain n runs from scan_in[n] to scan_out[n]. All scan pins are on the west edge, including those of chain 27, whose registers lie at the east end of the spine. The lengths are those of the placed layouts in ``make check-floorplan``, which also holds every scan flop to a chain of its own domain.
+
+Clock-domain crossings
+----------------------
+
+clk_core and clk_rdo meet only at the carry queue and at the reset logic around it. The crossing check of the top's last whole sign-off found 26 crossings, each covered by a scheme below, and none without one. The partition has one clock and no crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 10 38
+
+   * - From
+     - Scheme
+     - Crossings
+     - Protection
+   * - rst_core_n
+     - reset
+     - 2
+     - asserted asynchronously, released through a two-flop synchronizer in clk_core
+   * - rst_rdo_n
+     - reset
+     - 2
+     - asserted asynchronously, released through a two-flop synchronizer in clk_rdo
+   * - running and stop flags of both sides (``u_reset``)
+     - reset
+     - 4
+     - the carry queue's stop and clear handshake, each flag registered in its own clock and received through a two-flop synchronizer
+   * - read and write pointers of the carry queue
+     - synchronizer
+     - 18
+     - Gray-coded, one bit changing a step, through two-flop synchronizers
+
+The constraints bound each direction between the clocks to one core period (set_max_delay 8.0 ns with -ignore_clock_latency) and drop hold between them. The check judges the structure only. Gray coding and the stability of the data rest on the testbench's runs resets and reset_sweep, whose clk_rdo drifts through every phase of clk_core (Design review, R4 and R6). The crossings inside the two-port SRAM, whose ports take unrelated clocks, are left to the SRAM's own design.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from their final layouts into ``build/views``. Each Liberty view is written in a session that reads only its own corner's libraries, from the constraints without the driving cell, so that no other corner's delays and no input driver are counted into its arcs.
+``make views`` writes the hand-off views of both levels into ``build/views`` from the final layouts, and ``build/views/index.txt`` lists every file with its checksum and use. It reads the final DEF and GDS and the LEF and Liberty views as they stand, so the layouts are built first (``make partition-final partition-views top-final top-views``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - View
      - Contents
-   * - GDS
-     - the merged layout of the top and its four partitions, SRAMs included
-   * - LEF
+   * - GDS (``LEVEL.gds``)
+     - the final layout with the kit's cells and SRAMs merged in, and at the top the partitions
+   * - LEF (``LEVEL.lef``)
      - outline, signal pins, TopMetal1 supply straps, obstructions over the whole outline on Metal1 to Metal5, and on TopMetal1 everywhere outside the supply straps, so that the level above reaches the straps from TopMetal2
-   * - Liberty
-     - one timing view for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), in the functional mode
-   * - netlist
-     - the final Verilog netlists of the top, in which the partitions are instances of one cell, and of the partition
-   * - SPEF
-     - parasitics of each level's own wiring, one file for the top and one for the partition, extracted with the kit's rules, which are nominal only and have no corners
-   * - SDC
-     - the constraints for the functional and shift modes, with the port budgets above
+   * - Liberty (``LEVEL_CORNER.lib``)
+     - one timing view for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), in the functional mode, each written in a session that reads only its own corner's libraries, from the constraints without the driving cell
+   * - netlist (``LEVEL.v``, ``LEVEL.pg.v``)
+     - the final netlist without and with supply pins, in which the top's partitions are instances of one cell
+   * - SPEF (``LEVEL_CORNER.spef``)
+     - parasitics of the level's own wiring, extracted with the kit's rules and the technology LEF's via resistances. The rules are nominal only, so the slow and fast files scale the capacitance by 1.12 and 0.88, as the sign-off timer's max and min RC corners do
+   * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
+     - the constraints of each mode in one file that sources nothing, with the port budgets against a named reference pin, written by ``scripts/views/write_sdc.tcl``
+
+``make check-views`` reads every view back with the tool that would consume it. OpenROAD reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the Liberty of the kit and, at the top, of the partition, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
+
+The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode. It comes out up to 104 ps lower than sign-off's, within the tolerance of 160 ps, because the router's extraction gives a few percent more wire capacitance than the sign-off command's (2.8% in the partition and 3.8% at the top, at the slow corner). In scan shift the two agree within 43 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 16 16 15 15
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, sign-off (ns)
+     - Setup, standalone (ns)
+     - Hold, sign-off (ns)
+     - Hold, standalone (ns)
+   * - shg_partition
+     - func
+     - slow
+     - 0.547
+     - 0.489
+     - 0.222
+     - 0.178
+   * - shg_partition
+     - func
+     - typ
+     - 0.995
+     - 0.952
+     - 0.142
+     - 0.111
+   * - shg_partition
+     - func
+     - fast
+     - 1.257
+     - 1.227
+     - 0.081
+     - 0.043
+   * - shg_top
+     - func
+     - slow
+     - 0.483
+     - 0.379
+     - 0.321
+     - 0.293
+   * - shg_top
+     - func
+     - typ
+     - 1.278
+     - 1.232
+     - 0.256
+     - 0.231
+   * - shg_top
+     - func
+     - fast
+     - 1.718
+     - 1.686
+     - 0.106
+     - 0.087
 
 The views rest on the IHP SRAM models of the kit. The sky130 build is a synthesized reference only, and it has no hand-off views.
+
+What sign-off did not check
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Reason
+   * - the inside of the kit's SRAMs
+     - DRC and LVS take the SRAMs as black boxes at their pins, because the kit delivers them as finished macros. Their timing rests on the kit's Liberty models
+   * - layer density
+     - the block has no metal fill, because the chip fills every layer over its merged layout, so the density rules are checked there
+   * - glitch power
+     - the power figures come from the testbench's workload in a simulation without cell delays, which has no glitches
