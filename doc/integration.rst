@@ -218,7 +218,7 @@ Hand-off views
    * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
      - the constraints of each mode in one file that sources nothing, with the port budgets against a named reference pin, written by ``scripts/views/write_sdc.tcl``
 
-``make check-views`` reads every view back with the tool that would consume it. OpenROAD reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the Liberty of the kit and, at the top, of the partition, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
+``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the Liberty of the kit and, at the top, of the partition, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
 
 The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode. It comes out up to 104 ps lower than sign-off's, within the tolerance of 160 ps, because the router's extraction gives a few percent more wire capacitance than the sign-off command's (2.8% in the partition and 3.8% at the top, at the slow corner). In scan shift the two agree within 43 ps.
 

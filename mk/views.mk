@@ -118,10 +118,12 @@ $(VIEWS)/index.txt: $(VIEW_FILES) scripts/views/index.sh
 # timed against the sign-off record
 VIEW_CHECK_ENVIRONMENT = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(BUILD)/work/viewcheck \
   VIEWS_LEVELS="$(VIEW_LEVELS)" VIEWS_CORNERS="$(VIEW_CORNERS)" VIEWS_MODES="$(VIEW_MODES)" VIEWS_TOLERANCE=0.02 \
-  VIEWS_PYTHON=$(or $(PYTHON_EXE),python3) VIEWS_SIGNOFF=$(VIEW_SIGNOFF) VIEWS_THREADS=$(VIEW_THREADS) \
+  VIEWS_PYTHON=$(or $(PYTHON_EXE),python3) VIEWS_SIGNOFF=$(VIEW_SIGNOFF) VIEWS_THREADS=$(VIEW_THREADS) VIEWS_LAYOUT_RUN="$(PNR_RUN)" \
   $(foreach level,$(VIEW_LEVELS),VIEWS_DEF_$(level)=$(VIEW_DEF_$(level)) VIEWS_LEF_$(level)="$(filter-out $(VIEWS)/%,$(VIEW_LEF_$(level)))" \
     $(foreach corner,$(VIEW_CORNERS),VIEWS_LIBERTY_$(level)_$(corner)="$(filter-out $(VIEWS)/%,$(call view_liberty,$(level),$(corner)))")) \
   $(foreach corner,$(VIEW_CORNERS),VIEWS_SIGNOFF_CORNER_$(corner)=$(VIEW_CELL_CORNER_$(corner)))
+
+check-views check-views-selftest: THREADS = $(VIEW_THREADS)
 
 check-views: $(VIEWS)/index.txt
 	@$(VIEW_CHECK_ENVIRONMENT) scripts/views/run.sh check

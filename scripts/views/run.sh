@@ -97,7 +97,7 @@ check_level() {
     local summary=$out/lef.txt
     rm -f "$summary"
     VIEW_DESIGN=$level VIEW_SUMMARY=$summary VIEW_WORK=$out VIEW_LEF="$lefs" VIEW_ABSTRACT=$views/$level.lef \
-        openroad -no_init -no_splash -threads "$VIEWS_THREADS" -exit scripts/views/layout.tcl > "$out/lef.log" 2>&1
+        $VIEWS_LAYOUT_RUN scripts/views/layout.tcl > "$out/lef.log" 2>&1
     local code=$?
     if [ $code -ne 0 ] || grep -q 'ERROR\|Error' "$out/lef.log" || ! value placed_signal_terms "$summary" > /dev/null; then
         note 2 "the layout tool cannot read $level.lef: $(grep -m 1 'ERROR\|Error' "$out/lef.log")"
