@@ -6,9 +6,23 @@ failed=0
 failures=()
 summary=()
 
-# the verdict of a step: sign-off's last line, or an own check's last result line
+# the verdict of a step: an open pending item, sign-off's last line or an own check's
+# last result line, else the count of its passing lines or proofs
 verdict_of() {
-    grep -E '^SIGNOFF |^result ' "$1" | tail -n 1
+    local log=$1 passes proofs
+    if grep -q '^open ' "$log"; then
+        grep '^open ' "$log" | cut -c1-100
+    elif grep -qE '^SIGNOFF |^result ' "$log"; then
+        grep -E '^SIGNOFF |^result ' "$log" | tail -n 1
+    elif proofs=$(grep -c 'Verdict: EQUIVALENT' "$log") && [ "$proofs" -gt 0 ]; then
+        echo "$proofs proofs equivalent"
+    elif grep -qE '^PASS ' "$log"; then
+        grep -E '^PASS ' "$log" | paste -sd ';' | sed 's/;/; /g'
+    elif passes=$(grep -c '^pass ' "$log") && [ "$passes" -gt 0 ]; then
+        echo "$passes runs pass"
+    else
+        echo "built"
+    fi
 }
 
 step() {
@@ -31,7 +45,7 @@ step() {
         tail -n 30 "$log" | sed 's/^/   | /'
     fi
     verdict=$(verdict_of "$log")
-    summary+=("$(printf '%-5s %-18s %6d s  %s' "$status" "$name" $((SECONDS - start)) "${verdict:-no verdict line}")")
+    summary+=("$(printf '%-5s %-18s %6d s  %s' "$status" "$name" $((SECONDS - start)) "$verdict")")
 }
 
 # one line a step, then the totals; the exit status is non-zero on any failure
