@@ -4,79 +4,90 @@ Martigues-SHG is the sinogram histogrammer of a PET acquisition chip, ported fro
 
 ![Top level, routed, with the four partitions and the spine](doc/pictures/shg_top.png)
 
-Both levels pass the whole sign-off: `shg_partition` and then `shg_top` each end in SIGNOFF PASS. One target of the specification that the sign-off command does not measure is missed and stands in `signoff/pending`; the Status section lists it with the other open items.
+Release 1.0. Both levels pass the whole sign-off, `shg_partition` and then `shg_top`, each ending in SIGNOFF PASS, and `make signoff` rebuilds them from a clean checkout with the same result. One target of the specification that the sign-off command does not measure, the top's start utilization, is missed and stays open, and every other own check passes. The section Release 1.0 lists what is closed and open.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 9 to 11 in [runs/](runs/README.md), made at commits 57eaa21 and 66c3ec9 (which differ in documents only) on the layouts of the frozen RTL (commit 0ed789a) and the flow of commit eb05872, and from the testbench and the project's own checks on the same layouts. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the release run of `make signoff` on a clean checkout (run record Release 1.0), which rebuilt both levels and reproduced the whole sign-off runs 15 and 16 of [runs/](runs/README.md). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
-| Target | Specification | shg_partition | shg_top | Run |
+| Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
-| core clock, setup | 125 MHz (8.0 ns) | +0.547 ns | +0.529 ns | sign-off slack, both modes, all corners |
+| core clock, setup | 125 MHz (8.0 ns) | +0.547 ns | +0.483 ns | sign-off slack, both modes, all corners |
 | readout clock, setup | 100 MHz (10.0 ns) | | in the top's slack above | sign-off slack |
-| scan shift | 25 MHz (40 ns) | met | met | sign-off slack, mode shift |
-| hold | 50 ps uncertainty, fast corner | +0.081 ns | +0.110 ns | sign-off slack |
+| scan shift | 25 MHz (40 ns) | +16.925 ns | +6.472 ns | sign-off slack, mode shift |
+| hold | 50 ps uncertainty, fast corner | +0.081 ns | +0.106 ns | sign-off slack |
 | event port | 5.2 ns input and output delay | | met | sign-off sdc and slack |
 | readout port | 4.5 ns input and output delay | | met | sign-off sdc and slack |
 | throughput | 2.0 events per cycle over uniform bins | | 2.000 | testbench run workload |
 | event-to-merge latency | at most 7 cycles | | 6 cycles | make check-latency |
 | record credit round trip | covered by 8 credits | | 5 cycles, no credit stall | make check-credit |
-| flat timing over both levels | no negative slack | | setup +0.526 ns, hold +0.057 ns | make check-flat-timing |
+| flat timing over both levels | no negative slack | | setup +0.491 ns, hold +0.057 ns | make check-flat-timing |
 | antennas across the partitions' edges | no marker of the kit's rules | | 0 markers on the merged GDS | make check-antenna |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 shape | no TopMetal2 shape | make check-tm2 |
-| outline | about 3:2, inside 7 mm2 | 1511.04 x 930.72 um | 3066.24 x 2052.54 um, 1.49, 6,293,580 um2 | floorplan check |
-| utilization at start | 62% and 64% | 60.8% | **57.0% (missed)** | floorplan check |
+| outline | about 3:2, inside 7 mm2, at most the die area fixed at RTL freeze | 1511.04 x 930.72 um, 1,406,355 um2 | 3066.24 x 2041.20 um, 1.50, 6,258,809 um2 | floorplan check, sign-off goals |
+| utilization at start | 62% and 64%, within the floorplan check's 2 points | 60.8% | **58.5% (missed)** | floorplan check |
 | channels between partitions | at most 25 um | | 24.96 um | floorplan check |
-| static IR drop | 2% per rail over both levels | 0.042% | 0.061%; 0.100% summed over both levels | sign-off ir, make check-ir-sum |
-| power over the workload | | 11.00 mW | 52.63 mW with the four partitions | sign-off power |
+| static IR drop | 2% per rail over both levels | 0.042% | 0.040%; 0.082% summed over both levels | sign-off ir, make check-ir-sum |
+| power over the workload | | 11.00 mW | 52.49 mW with the four partitions | sign-off power |
 | cells | 55,000 and 36,000 at most | 26,956 | 6,817 | synthesis |
 | DRC and LVS | clean, no waiver | clean | clean, partitions as signed-off blocks | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 86.7%, 90% | sign-off mutants |
-| scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | scan shift check |
+| scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | make check-floorplan, make check-scan-shift |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | standalone slack within 58 ps of sign-off | within 104 ps of sign-off | make check-views |
 | sky130 reference | netlist passes the full testbench | | 4 of 4 runs pass | make sim-sky130-netlist |
 
+The floorplan check allows 2 points around each start utilization. The partition needs that tolerance, because its width moves in steps that keep the mirrored copies' supply straps aligned with a channel of at most 25 um, and the nearest width to 62% starts it at 60.8% (specification, section Sizes and margins). The top misses even with it: the carry queue, 136.97 um tall like every 256-word two-port macro of the kit, sets the spine's height.
 
 ## Building
 
-The test command is `make ci`. At both levels it runs the bench, its coverage and mutants and the sources' checks, synthesis with its equivalence proof, the layout flow to GDS with the hand-off views, the early sign-off on each placed layout, and the sign-off layout and timing groups on the routed layout. It also runs the floorplan and scan target check, the scan shift through every chain, the four-state run, the latency and credit checks, flat timing, the TopMetal2 spacing and the equivalence of the last netlists to the RTL. It prints one line per step and closes with the count of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing any missing Debian package that it uses. At both levels it runs the bench, its coverage and mutants and the sources' checks, synthesis with its equivalence proof, the sky130 syntheses with the check that both kits read one RTL tree, the layout flow to GDS through the ECO stage with the LEF and timing views, the early sign-off on each placed layout, and the sign-off layout and timing groups on the routed layout. It also runs the floorplan and scan target check, the scan shift through every chain, the four-state run, the latency and credit checks, flat timing, the TopMetal2 spacing, the antenna check and the equivalence of the last netlists to the RTL. It prints a line per step and closes with each step's verdict and the count of passed and failed steps.
 
 | Target | What it builds or runs |
 |---|---|
 | `make sim` | every testbench run in the simulator (`make sim TEST=resets SEED=2` for one) |
 | `make model` | the Murphi models of the bank pipeline and the frame ordering (outside CI) |
-| `make synth` | synthesis of the partition, the top and the sky130 reference, with a table of cells and macro area |
-| `make partition-final partition-views` | the partition from floorplan to GDS, and its LEF and timing views |
-| `make top-final top-views` | the top from floorplan to GDS, and its LEF, SPEF and timing views |
-| `make views` | the hand-off views of both levels in `build/views` |
+| `make synth` | synthesis of the partition, the top and the sky130 reference, by level and flat |
+| `make kits-table` | the table of cells and macro area by level on both kits, written into `doc/kits.rst` |
+| `make check-rtl-trees` | both kits' syntheses read the same common RTL and differ only in the wrappers |
+| `make partition-final partition-views` | the partition from floorplan through its ECO stage to GDS, and its LEF and timing views |
+| `make top-final top-views` | the top from floorplan through its ECO stage to GDS, and its LEF, SPEF and timing views |
+| `make top-picture` | the pictures of the top and of both ends of its spine in `doc/pictures` |
+| `make views` | the hand-off views of both levels in `build/views`, with an index |
+| `make check-views` | every hand-off view read back, and the standalone SDC timed against sign-off's slack |
+| `make pin-tables signoff-figures` | the generated tables of the integration notes |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make check-latency check-credit` | the event-to-merge latency and the record path's credit round trip |
 | `make eq-final` | the last netlist of each level proved equal to the RTL |
 | `make sim-sky130-netlist` | the full testbench on the sky130 reference netlist |
-| `make signoff` | every level rebuilt to GDS, the sign-off command at each level and the project's own checks (outside CI) |
+| `make signoff` | every level rebuilt to GDS, a whole sign-off at each level and every own check, closing with a line a level and check (outside CI) |
 
 Each stage writes its database under `build/`, and is redone only when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: `signoff run signoff/shg_partition.toml` and then `signoff run signoff/shg_top.toml`. Synthesis, the router, the simulator and the equivalence checker, with their versions and the step each one runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures, KLayout merges the GDS, and Verilator, Yosys and the PDK's models serve the sign-off command. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
+The project needs the installed `signoff` command, which is its sign-off: `signoff run signoff/shg_partition.toml` and then `signoff run signoff/shg_top.toml`. Synthesis, the router, the simulator and the equivalence checker, with their versions and the step each one runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures, OpenSTA times the hand-off views, KLayout merges the GDS and runs the antenna check, and Verilator, Yosys and the PDK's models serve the sign-off command. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
 ## Documents
 
 - [Specification](doc/specification.rst): the design, its floorplan and clocking, and the sizes and margins derived
 - [Interface](doc/interface.rst): ports, registers, word and record formats, and the order rules, enough to verify from
-- [Integration notes](doc/integration.rst): outline, pins, power, clocks, resets and the hand-off views
+- [Integration notes](doc/integration.rst): outline, pins, power, clocks, resets, scan, crossings and the hand-off views
 - [Design review](doc/design_review.rst): the review cases, their fixes and the runs that cover them
 - [Runs](runs/README.md): the table of layout and sign-off runs and a record of each run that decided something
-- [Kits](doc/kits.rst): cells and macro area on IHP and sky130, and the sky130 reference's testbench results
+- [Kits](doc/kits.rst): cells and macro area by level on IHP and sky130, the check that both kits read one RTL tree, and the sky130 reference's testbench results
 
-## Status
+## Release 1.0
 
-- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 29 checks with the record, run record Whole sign-off of the final partition) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks with the record, run record Whole sign-off of the final top), with the record of both levels in `runs/signoff.csv`.
-- Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130 with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing and GDS of both levels; hand-off views of both levels (`make views`); the project's own checks listed in the table above, each with a self-test that must see it fail.
-- Open, in `signoff/pending`: the top's start utilization, 57.0% against 64%, because the spine's height is set by the carry queue and the top's cells are a third of the estimate.
+The figures above are those of the release run at commit cf5ea38 (run record Release 1.0), on the layouts of the frozen RTL.
+
+- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the die-area goals and the record of `runs/signoff.csv` included.
+- Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130, by level on both, with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing, ECO stage and GDS of both levels; hand-off views of both levels that stand alone; the project's own checks listed in the table above, each with a self-test that must see it fail.
+- Open, row by row in `signoff/pending`:
+  - `floorplan_top_utilization`: the top starts at 58.5% against 64%. The carry queue sets the spine's height, and its 375 pins on one edge need three rows under it; with two rows (60.8%) the readout logic did not fit beside the queue's read port and the router overflowed (run record Height of the spine).
+- Release bars: `signoff run --release` passes at both levels (SIGNOFF PASS, 30 and 31 checks). At this size it leaves out the kit's extra DRC rules, which the whole runs of the release run ran clean. Nothing of the sign-off command is open.
 - Not checked: the inside of the kit's SRAMs (black boxes in DRC and LVS), the layer density, which is left to the chip's fill, and glitch power.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ed789a, and `rtl/` has not changed since. The die outline is fixed at 3066.24 x 2052.54 um (6,293,580 um2) in the specification, section Sizes and margins. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.
+The RTL is frozen at commit 0ed789a, and `rtl/` has not changed since. The die outline fixed at RTL freeze, 3066.24 x 2052.54 um (6,293,580 um2), is the ceiling of the die-area goal in the limits. The spine was lowered after the freeze, so the final die is 3066.24 x 2041.20 um (specification, section Sizes and margins). A later RTL change needs a reason from a report, a review or a failing test, written in its commit. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.

@@ -20,8 +20,10 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 14 | shg_top | 1fd8596, two rows and the readout fenced | placement, failed (fence 16,157 um2 of rows for 18,668 um2) | | | | | | | |
 | 15 | shg_partition | 081313d | GDS through the ECO stage (nothing to fix), whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 | 16 | shg_top | 081313d | GDS through the ECO stage (nothing to fix), whole sign-off with --record, SIGNOFF PASS | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
+| 17 | shg_partition | cf5ea38 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
+| 18 | shg_top | cf5ea38 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
 
-Runs 4, 5, 7 to 12 and 15 on give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
+Runs 4, 5, 7 to 12 and 15 to 18 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
@@ -34,3 +36,4 @@ Records of the runs that decided something:
 - [eco_stage.rst](eco_stage.rst): the ECO stage of each level on its routed database, with nothing to fix on the final layouts and a planted case that it repaired
 - [final_outline_signoff.rst](final_outline_signoff.rst): the whole sign-off of both levels on the final outline under the die-area goals, SIGNOFF PASS, and the own checks on the same layouts (runs 15 and 16)
 - [worst_paths.rst](worst_paths.rst): where the worst setup and hold paths of each level and of the flat timing run, and what limits them
+- [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
