@@ -31,8 +31,8 @@ Records of the runs that decided something:
 - [shg_top/spine_height.rst](shg_top/spine_height.rst): the spine's height is set by the carry queue, not by the 64% utilization, and the attempts at its causes (runs 3, 12 to 14)
 - [shg_top/first_signoff.rst](shg_top/first_signoff.rst): the top's first whole sign-off, its failures and what could not finish (run 6)
 - [shg_partition/first_signoff.rst](shg_partition/first_signoff.rst): the partition's first whole sign-off, its DRC, electrical and gate-level failures and their fixes (run 4)
-- [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's whole sign-off on its final layout, SIGNOFF PASS (runs 7, 9 and 11)
-- [shg_top/final_signoff.rst](shg_top/final_signoff.rst): the top's whole sign-off on its final layout with the signed-off partitions inside, SIGNOFF PASS, and the own checks on the same layouts (runs 8 and 10)
+- [shg_partition/final_signoff.rst](shg_partition/final_signoff.rst): the partition's first passing whole sign-offs, on the layout that is still its final one, before the die-area goals and the ECO stage (runs 7, 9 and 11)
+- [shg_top/final_signoff.rst](shg_top/final_signoff.rst): the top's first passing whole sign-offs with the signed-off partitions inside, on the earlier outline of 3066.24 x 2052.54 um, and the own checks on those layouts (runs 8 and 10)
 - [eco_stage.rst](eco_stage.rst): the ECO stage of each level on its routed database, with nothing to fix on the final layouts and a planted case that it repaired
 - [final_outline_signoff.rst](final_outline_signoff.rst): the whole sign-off of both levels on the final outline under the die-area goals, SIGNOFF PASS, and the own checks on the same layouts (runs 15 and 16)
 - [worst_paths.rst](worst_paths.rst): where the worst setup and hold paths of each level and of the flat timing run, and what limits them
