@@ -26,3 +26,14 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "die_area_um2"
 max = 1406400
+
+# power at the full event rate: the bench's workload window of two events per cycle
+# over uniform bins (its FIGURE lines workload_from_ns and workload_to_ns)
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+# recovered from the 14.97 mW that release 1.0 gives in that window
+[[goal]]
+figure = "power_mw"
+max = 12.5

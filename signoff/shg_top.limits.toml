@@ -55,3 +55,15 @@ min = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 6293600
+
+# power at the full event rate: the bench's workload window of two events per cycle
+# over uniform bins (its FIGURE lines workload_from_ns and workload_to_ns)
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+# with the four partitions at their own runs' figures, recovered from the
+# 71.6 mW that release 1.0 gives in that window (11.77 mW of the top's own)
+[[goal]]
+figure = "power_mw"
+max = 61.0
