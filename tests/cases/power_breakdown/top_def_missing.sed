@@ -1,0 +1,4 @@
+# level: shg_top
+# input: def
+# remove: yes
+# expect: DEF: cannot read
