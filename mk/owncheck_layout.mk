@@ -7,10 +7,17 @@ FLOW_HOME ?= /opt/orfs/flow
   check-ir-sum check-ir-sum-selftest check-latency check-latency-selftest \
   check-antenna check-antenna-selftest
 
-# flat timing of the top with the four partitions inside, one session a mode and corner
+# flat timing of the top with the four partitions inside, one session a mode and corner,
+# on the netlists and corner parasitics of each level's last sign-off run, which must have
+# read the layouts in FLAT_TOP_FINAL and FLAT_PARTITION_FINAL
 check-flat-timing check-flat-timing-selftest: THREADS = $(LAYOUT_CHECK_THREADS)
+FLAT_TOP_FINAL ?= $(BUILD)/shg_top/final
+FLAT_PARTITION_FINAL ?= $(BUILD)/shg_partition/final
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/shg_top
+FLAT_PARTITION_SIGNOFF ?= $(BUILD)/signoff/shg_partition
 FLAT_ENVIRONMENT = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_RUN="$(PNR_RUN)" FLAT_BUILD=$(LAYOUT_CHECK_BUILD)/flat_timing \
-  FLAT_TOP_FINAL=$(BUILD)/shg_top/final FLAT_PARTITION_FINAL=$(BUILD)/shg_partition/final
+  FLAT_TOP_FINAL=$(FLAT_TOP_FINAL) FLAT_PARTITION_FINAL=$(FLAT_PARTITION_FINAL) \
+  FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_PARTITION_SIGNOFF=$(FLAT_PARTITION_SIGNOFF)
 
 check-flat-timing:
 	@$(FLAT_ENVIRONMENT) scripts/flat_timing/run.sh check

@@ -58,7 +58,8 @@ step layout-top signoff_layout shg_top
 
 # timing of both levels linked flat, the TopMetal2 spacing rule on both GDS files,
 # and the antenna ratios of the merged top across the partitions' edges
-step flat-timing make THREADS="$threads" check-flat-timing check-flat-timing-selftest
+step flat-timing make THREADS="$threads" FLAT_PARTITION_SIGNOFF=build/signoff/ci_shg_partition_layout \
+    FLAT_TOP_SIGNOFF=build/signoff/ci_shg_top_layout check-flat-timing check-flat-timing-selftest
 step topmetal2 make check-tm2 check-tm2-selftest
 step antenna make THREADS="$threads" check-antenna check-antenna-selftest
 

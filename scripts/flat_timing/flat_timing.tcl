@@ -7,6 +7,9 @@ set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IH
 file mkdir $out
 
 # views of this corner
+# The kit's cell Liberty is read, as in the flow. Its pin capacitance ranges put the
+# early and late clock branches further apart than the older copy that sign-off reads,
+# so hold and setup slack here can be a few tens of ps below sign-off's on the same path.
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib

@@ -1,3 +1,5 @@
+# file: shg_partition/parasitics/*.spef
+# expect: slack
 # the partition's clock entry wire with a thousand times its resistance, so every
 # register of each copy is clocked late against the top's registers
 $1 ~ /^\*[0-9]+$/ && $2 == "clk_core" { entry = $1 }
