@@ -140,10 +140,20 @@ module shg_bank_buffer
     assign candidate[e] = open[e] & ~blocked[e];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the conflicts load only at read edges, every second cycle
+  logic blocked_clk;
+
+  shg_clock_gate u_blocked_gate (
+    .clk         (clk),
+    .enable      (read_cycle),
+    .test_enable (test_mode),
+    .gated_clk   (blocked_clk)
+  );
+
+  always_ff @(posedge blocked_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocked <= '0;
-    end else if (read_cycle) begin
+    end else begin
       blocked <= blocked_next;
     end
   end
@@ -177,7 +187,30 @@ module shg_bank_buffer
   assign empty = ~|valid;
 
   // entry flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flags change only when an entry is made, picked or closed, which at the
+  // full event rate is a small share of the cycles in each bank, so they and the
+  // age order are clocked only then.
+  logic made;
+  logic flags_clk;
+  logic age_clk;
+
+  assign made = |(new0 | new1);
+
+  shg_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (made | pick | leaving),
+    .test_enable (test_mode),
+    .gated_clk   (flags_clk)
+  );
+
+  shg_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (made),
+    .test_enable (test_mode),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       closed <= '0;
@@ -251,7 +284,7 @@ module shg_bank_buffer
         assign made_i = new0[i] | new1[i];
         assign made_j = new0[j] | new1[j];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge age_clk or negedge rst_n) begin
           if (!rst_n) begin
             first_older <= 1'b0;
           end else if (made_i & made_j) begin

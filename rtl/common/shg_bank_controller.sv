@@ -85,6 +85,7 @@ module shg_bank_controller
   shg_carry_registers u_carry (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .push       (carry_push),
     .push_word  (read_word),
     .push_mask  (sum_mask),

@@ -3,6 +3,7 @@ module shg_carry_registers
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 push,
   input  logic [WORD_BITS-1:0] push_word,
   input  logic [7:0]           push_mask,
@@ -36,18 +37,37 @@ module shg_carry_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  // payloads, clocked only when they load, because carries are rare
+  logic head_clk;
+  logic second_clk;
+
+  shg_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (shift | load_head),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  shg_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (shift) begin
       head_word <= second_word;
       head_mask <= second_mask;
-    end else if (load_head) begin
+    end else begin
       head_word <= push_word;
       head_mask <= push_mask;
     end
-    if (load_second) begin
-      second_word <= push_word;
-      second_mask <= push_mask;
-    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_word <= push_word;
+    second_mask <= push_mask;
   end
 
   assign free = 2'd2 - {1'b0, head_valid} - {1'b0, second_valid};
