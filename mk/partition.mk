@@ -22,9 +22,9 @@ $(eval $(call stamp,partition_place,$(PARTITION_SETUP) $(PARTITION_FLOW)/place.t
 $(eval $(call stamp,partition_cts,$(PARTITION_SETUP) $(PARTITION_FLOW)/cts.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/place/place.odb))
 $(eval $(call stamp,partition_grt,$(PARTITION_SETUP) $(PARTITION_FLOW)/grt.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/cts/cts.odb))
 $(eval $(call stamp,partition_route,$(PARTITION_SETUP) flow/lib/eco.tcl $(PARTITION_FLOW)/route.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/grt/grt.odb))
-$(eval $(call stamp,partition_eco,$(PARTITION_SETUP) flow/lib/eco.tcl $(PARTITION_FLOW)/eco.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/route/route.odb))
+$(eval $(call stamp,partition_eco,$(PARTITION_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl $(PARTITION_FLOW)/eco.tcl $(PARTITION_SDC_FILES) $(PARTITION_BUILD)/route/route.odb))
 $(eval $(call stamp,partition_final,$(PARTITION_SETUP) $(PARTITION_FLOW)/final.tcl $(PARTITION_BUILD)/eco/eco.odb))
-$(eval $(call stamp,partition_views,$(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl $(PARTITION_FLOW)/timing_model.tcl $(PARTITION_SDC_FILES) $(PARTITION_VIEW_ODB)))
+$(eval $(call stamp,partition_views,$(PARTITION_SETUP) flow/lib/parasitics.tcl $(PARTITION_FLOW)/abstract.tcl $(PARTITION_FLOW)/timing_model.tcl $(PARTITION_SDC_FILES) $(PARTITION_VIEW_ODB)))
 $(eval $(call stamp,partition_picture,flow/lib/picture.tcl $(PARTITION_BUILD)/place/place.def))
 
 # the netlist comes from synthesis, and each stamp reads the stage before it

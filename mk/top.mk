@@ -136,7 +136,7 @@ doc/pictures/shg_top_spine_%.png: $(TOP_BUILD)/final/shg_top.def $(TOP_FLOW)/pic
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_THREADS=$(TOP_THREADS) TOP_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
   STAGE_IN=$(TOP_BUILD)/final/shg_top.odb STAGE_OUT=$(TOP_VIEWS)
-$(eval $(call stamp,top_views,$(TOP_FLOW)/views.tcl flow/views/lef.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/final/shg_top.odb \
+$(eval $(call stamp,top_views,$(TOP_FLOW)/views.tcl flow/views/lef.tcl flow/lib/parasitics.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/final/shg_top.odb \
   $(foreach corner,slow typ fast,$(TOP_PARTITION_VIEWS)/shg_partition_$(corner).lib)))
 $(BUILD)/stamps/top_views.sha: $(TOP_BUILD)/final/shg_top.odb
 
@@ -147,11 +147,11 @@ $(TOP_VIEWS)/view.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
-$(TOP_VIEWS)/shg_top.lef $(TOP_VIEWS)/shg_top.spef $(TOP_VIEWS)/shg_top.v &: $(BUILD)/stamps/top_views.sha
+$(TOP_VIEWS)/shg_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/shg_top_$(corner).spef) $(TOP_VIEWS)/shg_top.v &: $(BUILD)/stamps/top_views.sha
 	mkdir -p $(TOP_VIEWS)
 	$(TOP_VIEW_ENV) VIEW_STEP=abstract $(PNR_RUN) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
 	  || { tail -n 40 $(TOP_VIEWS)/abstract.log; rm -f $(TOP_VIEWS)/shg_top.lef; exit 1; }
 
-$(TOP_VIEWS)/shg_top_%.lib: $(TOP_VIEWS)/view.sdc $(TOP_VIEWS)/shg_top.spef
+$(TOP_VIEWS)/shg_top_%.lib: $(TOP_VIEWS)/view.sdc $(TOP_VIEWS)/shg_top_%.spef
 	$(TOP_VIEW_ENV) VIEW_STEP=timing CORNER=$* $(PNR_RUN) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/timing_model_$*.log 2>&1 \
 	  || { tail -n 40 $(TOP_VIEWS)/timing_model_$*.log; rm -f $@; exit 1; }

@@ -7,10 +7,6 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# the kit's extraction rules are nominal only; the timer's max and min RC corners
-# scale the extracted capacitance by these factors, and so does each corner's SPEF
-VIEW_CAP_SCALE := slow 1.12 typ 1 fast 0.88
-
 # corners of the kit's Liberty, the SRAMs' fast one at -55 C
 VIEW_CELL_CORNER_slow := slow_1p08V_125C
 VIEW_CELL_CORNER_typ := typ_1p20V_25C
@@ -45,8 +41,8 @@ VIEW_ABSTRACT_shg_top ?= $(BUILD)/shg_top/views
 VIEW_SIGNOFF ?= $(BUILD)/signoff
 
 view_files = $(VIEWS)/$(1).gds $(VIEWS)/$(1).lef $(VIEWS)/$(1).v $(VIEWS)/$(1).pg.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).lib $(VIEWS)/$(1)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1).$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).lib $(VIEWS)/$(1)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)_$(corner).$(mode).sdc))
 VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
 
 .PHONY: views check-views check-views-selftest
@@ -77,10 +73,10 @@ $(VIEWS)/$(1)_%.lib: $(VIEW_WORK)/$(1).sha
 # netlists with and without supply pins, and each corner's parasitics, from the final DEF
 $(VIEWS)/$(1).v $(VIEWS)/$(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).spef): THREADS = $(VIEW_THREADS)
 $(VIEWS)/$(1).v $(VIEWS)/$(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).spef) &: \
-  $(VIEW_WORK)/$(1).sha flow/views/handoff.tcl $(filter $(VIEWS)/%,$(VIEW_LEF_$(1)))
+  $(VIEW_WORK)/$(1).sha flow/views/handoff.tcl flow/lib/parasitics.tcl $(filter $(VIEWS)/%,$(VIEW_LEF_$(1)))
 	mkdir -p $(VIEWS)
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=$(1) VIEW_OUT=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) \
-	  VIEW_LEF="$(VIEW_LEF_$(1))" VIEW_DEF=$$(VIEW_DEF_$(1)) VIEW_CAP_SCALE="$(VIEW_CAP_SCALE)" \
+	  VIEW_LEF="$(VIEW_LEF_$(1))" VIEW_DEF=$$(VIEW_DEF_$(1)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $$(PNR_RUN) flow/views/handoff.tcl > $(VIEW_WORK)/$(1).handoff.log 2>&1 \
 	  || { tail -n 20 $(VIEW_WORK)/$(1).handoff.log; rm -f $(VIEWS)/$(1).v; exit 1; }
 endef
@@ -96,17 +92,17 @@ $(VIEW_WORK)/$(1).$(2).$(3).arrivals: $(VIEWS)/$(1).v $(VIEWS)/$(1)_$(3).spef $(
 	@test -s $$@ || { echo "no register arrival in $$@"; exit 1; }
 endef
 
-# $(1) level, $(2) mode: the constraints with every port budget's reference resolved
+# $(1) level, $(2) mode, $(3) corner: the constraints with every port budget's reference resolved
 define view_sdc
-$(VIEWS)/$(1).$(2).sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1).$(2).$(corner).arrivals) \
+$(VIEWS)/$(1)_$(3).$(2).sdc: $(VIEW_WORK)/$(1).$(2).$(3).arrivals \
   scripts/views/write_sdc.tcl constraints/$(1).$(2).sdc constraints/$(1).ports.sdc
-	VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_WORK=$(VIEW_WORK) VIEW_STEP=write VIEW_SDC=$$@ \
+	VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_WORK=$(VIEW_WORK) VIEW_STEP=write VIEW_SDC=$$@ \
 	  tclsh scripts/views/write_sdc.tcl || { rm -f $$@; exit 1; }
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
-$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(level),$(mode)))))
 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_sdc,$(level),$(mode),$(corner)))\
   $(eval $(call view_arrivals,$(level),$(mode),$(corner))))))
 
 # the index names every file and its use, and files of earlier hand-offs are removed

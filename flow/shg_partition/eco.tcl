@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/eco.tcl
+source [file dirname [info script]]/../lib/parasitics.tcl
 
 # the changed nets read longer once routed in detail than on their global routes,
 # so hold is repaired to 0.02 ns
@@ -26,7 +27,7 @@ setup_wires
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
 }
 set before [eco_items]
 append_violators $out/eco_violators.rpt before
@@ -81,7 +82,7 @@ if {[eco_item_count $before] == 0} {
   extract_parasitics -ext_model_file $rc_rules
   write_spef $out/eco.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco.spef
+    read_spef -corner $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
   }
   set after [eco_items]
   append_violators $out/eco_violators.rpt after

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/parasitics.tcl
 
 set stage $::env(VIEW_STAGE)
 read_stage $stage
@@ -17,7 +18,7 @@ if {$built} {
 switch $stage {
   final -
   route {
-    read_spef [stage_file $stage spef]
+    read_spef [write_corner_spefs [stage_file $stage spef] $build/views/$design $corner]
   }
   grt {
     estimate_parasitics -global_routing

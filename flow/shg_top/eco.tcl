@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_lib/eco.tcl
+source $flow_lib/parasitics.tcl
 
 # the changed nets read longer once routed in detail than on their global routes,
 # so hold is repaired to 0.02 ns
@@ -19,7 +20,7 @@ file mkdir $out
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/shg_top.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/shg_top.spef
+  read_spef -corner $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
 }
 set before [eco_items]
 append_violators $out/eco_violators.rpt before
@@ -73,7 +74,7 @@ if {[eco_item_count $before] == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/shg_top.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $out/shg_top.spef
+    read_spef -corner $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
   }
   set after [eco_items]
   append_violators $out/eco_violators.rpt after

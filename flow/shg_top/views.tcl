@@ -1,10 +1,10 @@
 # hand-off views of the routed top, for chip integration
-#   VIEW_STEP=abstract  the LEF and the parasitics (the kit's extraction rules are
-#                       nominal only, so one SPEF serves every corner)
+#   VIEW_STEP=abstract  the LEF and the parasitics, one SPEF a corner
 #   VIEW_STEP=timing    the Liberty view of CORNER, one corner in a session of its
 #                       own, so that no corner's delays leak into another's view
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. views lef.tcl]
+source [file join [file dirname [info script]] .. lib parasitics.tcl]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,6 +33,7 @@ switch $step {
     open_supply_pins $block $out/$design.lef TopMetal1 {VDD VSS}
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/$design.spef
+    write_corner_spefs $out/$design.spef $out/$design {slow typ fast}
     write_verilog $out/$design.v
   }
   timing {
@@ -40,7 +41,7 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc $out/view.sdc
     set_propagated_clock [all_clocks]
-    read_spef $out/$design.spef
+    read_spef $out/${design}_$corner.spef
     report_checks -path_delay max -format end -group_path_count 1 > $out/timing_$corner.rpt
     report_checks -path_delay min -format end -group_path_count 1 >> $out/timing_$corner.rpt
     write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. lib parasitics.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design $::env(VIEW_DESIGN)
 set out $::env(VIEW_OUT)
@@ -26,31 +28,8 @@ foreach {match name body} [regexp -all -inline -line {^LAYER (\S+)\n((?:(?!END).
 }
 
 # parasitics
-# the kit's rules are nominal only, so each corner's file scales the extracted
-# capacitance by the factor that the timer's max and min RC corners use
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set nominal $out/$design.nominal.spef
 write_spef $nominal
-
-foreach {corner scale} $::env(VIEW_CAP_SCALE) {
-  set source [open $nominal]
-  set target [open $out/${design}_$corner.spef w]
-  set found 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-      set line "*C_UNIT $scale PF"
-      set found 1
-    }
-    puts $target $line
-    if {[string match {\*NAME_MAP*} $line]} {
-      break
-    }
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$found} {
-    error "no capacitance unit of 1 PF in the header of $nominal"
-  }
-}
+write_corner_spefs $nominal $out/$design $::env(VIEW_CORNERS)
 file delete $nominal

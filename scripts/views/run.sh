@@ -11,9 +11,9 @@ names() {
     echo "$level.gds $level.lef $level.v $level.pg.v"
     for corner in $VIEWS_CORNERS; do
         echo "${level}_$corner.lib ${level}_$corner.spef"
-    done
-    for mode in $VIEWS_MODES; do
-        echo "$level.$mode.sdc"
+        for mode in $VIEWS_MODES; do
+            echo "${level}_$corner.$mode.sdc"
+        done
     done
 }
 
@@ -149,7 +149,7 @@ check_level() {
             summary=$out/timing_${mode}_$corner.txt
             rm -f "$summary"
             VIEW_DESIGN=$level VIEW_SUMMARY=$summary VIEW_LIBERTY="$libraries" VIEW_NETLIST=$views/$level.v \
-                VIEW_SDC=$views/$level.$mode.sdc VIEW_SPEF=$views/${level}_$corner.spef \
+                VIEW_SDC=$views/${level}_$corner.$mode.sdc VIEW_SPEF=$views/${level}_$corner.spef \
                 sta -no_init -exit scripts/views/timing.tcl > "$out/timing_${mode}_$corner.log" 2>&1
             code=$?
             local problem
