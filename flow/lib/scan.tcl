@@ -201,3 +201,109 @@ proc scan_stitch {block chains in_prefix out_prefix band first_stage_pattern rep
   }
   close $report
 }
+
+# the scan flop or port that feeds a flop's scan input, through buffers
+proc scan_source {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return port
+    }
+    if {[is_scan_flop $driver]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$driver getMaster] getName]]} {
+      return port
+    }
+    set next NULL
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        set next [$pin getNet]
+      }
+    }
+    set net $next
+  }
+  return port
+}
+
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Once the tree is built, each chain is stitched again with the flops of one clock
+# net next to each other, in the order in which the chain first reaches that net,
+# so that a chain crosses from one branch to another as seldom as it can. Members
+# and the last flop of each chain stay as they were.
+proc scan_restitch_by_clock {block report_file} {
+  set next {}
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set source [scan_source $inst]
+    if {$source eq "port"} {
+      lappend heads $inst
+    } else {
+      dict set next [$source getName] $inst
+    }
+  }
+  set report [open $report_file w]
+  set before 0
+  set after 0
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [[lindex $chain end] getName]]} {
+      lappend chain [dict get $next [[lindex $chain end] getName]]
+    }
+    set last [lindex $chain end]
+    set order {}
+    set rank {}
+    set index 0
+    foreach inst [lrange $chain 0 end-1] {
+      set clock [clock_net_name $inst]
+      if {![dict exists $rank $clock]} {
+        dict set rank $clock [dict size $rank]
+      }
+      lappend order [list $inst [dict get $rank $clock] $index]
+      incr index
+    }
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
+    set new [concat [lmap item $order {lindex $item 0}] [list $last]]
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+      incr before [expr {[clock_net_name [lindex $chain $k]] ne [clock_net_name [lindex $chain $k-1]]}]
+      incr after [expr {[clock_net_name [lindex $new $k]] ne [clock_net_name [lindex $new $k-1]]}]
+    }
+
+    set head_net [[$head findITerm SCD] getNet]
+    set old_nets {}
+    foreach inst $new {
+      set pin [$inst findITerm SCD]
+      lappend old_nets [[$pin getNet] getName]
+      $pin disconnect
+    }
+    set previous $head_net
+    foreach inst $new {
+      [$inst findITerm SCD] connect $previous
+      set previous [scan_output_net $block $inst]
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ne $head_net} {
+        remove_unread $net
+      }
+    }
+    puts $report "chain [$head getName] length [llength $chain] last [$last getName]"
+  }
+  puts $report "clock_crossings_before $before"
+  puts $report "clock_crossings_after $after"
+  close $report
+  return [list $before $after]
+}

@@ -1,9 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set root_buffer sg13g2_buf_8
 set cluster_size 8
 set cluster_diameter 60
+set leaf_buffer sg13g2_buf_4
+set branch_buffer sg13g2_buf_8
+set gated_span 80
+set gate_reach 30
 set hold_margin 0.10
 
 file mkdir $build/cts
@@ -15,13 +19,23 @@ read_sdc $::env(PARTITION_SDC)
 setup_wires
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# gated branches
+# The tree builder balanced every sink behind a gate on its own, with leaves far
+# from their sinks, so these branches are built here from the sinks' places and
+# the builder takes the root net alone.
+build_gated_branches $block $leaf_buffer $branch_buffer $cluster_size $gated_span $gate_reach
+report_clock_tree $build/cts/gated_branches.rpt
+
 # clock tree
 # the kit's fanout limit of 8 binds the leaves too, so clusters hold at most 8 sinks
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -clk_nets [[[$block findBTerm clk_core] getNet] getName] \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 channel_regroup $block $macro_groups
 detailed_placement
+
+# scan chains again, flops of one clock net next to each other
+scan_restitch_by_clock $block $build/cts/chains.rpt
 
 # port budgets count from the mean clock arrival once the tree is built, so the
 # constraints are read again
@@ -42,6 +56,7 @@ check_placement
 estimate_parasitics -placement
 write_stage cts
 report_stage cts $build/cts/cts.rpt
+report_clock_tree $build/cts/clock_tree.rpt
 report_clock_skew > $build/cts/clock_skew.rpt
 report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded -fields {slew cap fanout} > $build/cts/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded > $build/cts/hold_paths.rpt

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/reports.tcl
 source [file dirname [info script]]/../lib/channels.tcl
+source [file dirname [info script]]/../lib/clock_tree.tcl
 
 set design shg_partition
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist

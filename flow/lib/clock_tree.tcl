@@ -1,0 +1,139 @@
+# branches behind the clock gates, built from their sinks ahead of the tree builder
+
+proc pin_location {pin} {
+  set box [[$pin getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+# groups of at most size sinks, none wider than span (dbu): the fewest groups that
+# the count allows, split along the longer side in proportion to the groups on
+# each side
+proc sink_groups {sinks size span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups == 1 && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set groups [expr {max($groups, 2)}]
+  set first [expr {($groups + 1) / 2}]
+  set split [expr {max(1, min($count - 1, round(double($count) * $first / $groups)))}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+    [sink_groups [lrange $sorted $split end] $size $span]]
+}
+
+proc centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 1]
+    incr y [lindex $point 2]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# one buffer driving the given pins from a new net, placed at x y (dbu)
+proc buffer_pins {block master name pins x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  foreach pin [$buffer getITerms] {
+    set terminal [$pin getMTerm]
+    if {[$terminal getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$terminal getIoType] eq "OUTPUT"} {
+      $pin connect $net
+    } else {
+      set input $pin
+    }
+  }
+  return $input
+}
+
+# Each gate drives one buffer beside it, which drives leaf buffers at the centres
+# of the gate's groups of sinks, with branch buffers between them where there are
+# more groups than the fanout limit. The gate cell is weak, so it drives only the
+# short wire to its own buffer, or a single leaf that lies within reach.
+proc build_gated_branches {block leaf_master branch_master size span reach} {
+  set db [ord::get_db]
+  set masters [list [$db findMaster $leaf_master] [$db findMaster $branch_master]]
+  set span [ord::microns_to_dbu $span]
+  set reach [ord::microns_to_dbu $reach]
+  set counts {0 0}
+  foreach gate [clock_gates $block] {
+    set net [output_net $gate]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads [concat [list $pin] [pin_location $pin]]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set level 0
+    while {$level == 0 || [llength $loads] > $size} {
+      set inputs {}
+      foreach group [sink_groups $loads $size [expr {$level ? 1 << 30 : $span}]] {
+        lassign [centre $group] x y
+        set kind [expr {min($level, 1)}]
+        lset counts $kind [expr {[lindex $counts $kind] + 1}]
+        set name [lindex {clkleaf clkbranch} $kind]_[lindex $counts $kind]
+        set input [buffer_pins $block [lindex $masters $kind] $name [lmap load $group {lindex $load 0}] $x $y]
+        $input connect $net
+        lappend inputs [concat [list $input] [list $x $y]]
+      }
+      set loads $inputs
+      incr level
+    }
+    lassign [pin_location [$gate findITerm GCLK]] x y
+    if {[llength $loads] == 1 && abs([lindex $loads 0 1] - $x) + abs([lindex $loads 0 2] - $y) <= $reach} {
+      continue
+    }
+    lset counts 1 [expr {[lindex $counts 1] + 1}]
+    set input [buffer_pins $block [lindex $masters 1] clkbranch_[lindex $counts 1] [lmap load $loads {lindex $load 0}] $x $y]
+    $input connect $net
+  }
+  return $counts
+}
