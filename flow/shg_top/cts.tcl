@@ -3,11 +3,24 @@ load_stage $::env(STAGE_IN) 0
 set out $::env(STAGE_OUT)
 file mkdir $out
 
+# gated branches, built from the sinks' places, so that the tree builder takes
+# the root nets alone
+set block [ord::get_db_block]
+build_gated_branches $block $clock_leaf_buffer $clock_branch_buffer $clock_cluster_size $clock_gated_span $clock_gate_reach
+report_clock_tree $out/gated_branches.rpt
+set root_nets {}
+foreach port {clk_core clk_rdo} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
+
 # clock trees
 # the kit's fanout limit of 8 holds on clock nets too, hence the cluster size
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $root_nets \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
+
+# scan chains again, flops of one clock net next to each other
+scan_restitch_by_clock $block $out/chains.rpt
 
 # the port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again over the built tree
@@ -31,5 +44,6 @@ report_checks -corner slow -path_delay max -group_path_count 10 -format full_clo
 report_checks -corner fast -path_delay min -group_path_count 50 -format summary > $out/hold_summary.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_paths.rpt
 report_stage cts $out/cts.rpt
+report_clock_tree $out/clock_tree.rpt
 
 write_stage $out

@@ -27,10 +27,14 @@ set core_chains {24 25 26}
 set rdo_chains {27}
 
 # clock tree
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set clock_leaf_buffer sg13g2_buf_4
+set clock_branch_buffer sg13g2_buf_8
+set clock_gated_span 80
+set clock_gate_reach 30
 set hold_margin 0.15
 
 # routing

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set flow_lib [file join [file dirname [info script]] .. lib]
 source $flow_lib/scan.tcl
 source $flow_lib/reports.tcl
+source $flow_lib/clock_tree.tcl
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
