@@ -96,6 +96,8 @@ In each cycle the two increments of the FIFO head row are compared with all open
 
 An increment whose pending count would pass 15 waits at the FIFO head, and its entry gets drain priority. A full buffer also holds the head. Each lane of the head row is accepted separately, and an accepted lane is marked done, so a retried row does not count it twice. The same holds when both lanes miss and only one entry is free.
 
+Every register of the buffer is clocked through a clock gate with the enable that it loads on. The address and counts of an entry load when it is made or bumped, the valid and closed flags when an entry is made, picked or leaves, the age order when an entry is made, and the drain conflicts at read edges only. At the full event rate a bank makes an entry in about one cycle in eight, so most of these registers are clocked in few cycles.
+
 Drain and read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -123,7 +125,7 @@ The SRAM reads only on even edges and writes only on odd edges, so a read and a 
 Carries
 ~~~~~~~
 
-A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose carry is not yet in a carry register. The mask goes into a carry register at t+2, so at a pick only a read whose sums are not yet known is counted. A carry register that leaves for the record FIFO at the pick edge counts as free, and a carry loaded at the edge of a pop takes the place that the older record leaves. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records.
+A word with any wrapped counter yields one carry record, which holds the bank, the word and an 8-bit overflow mask. The top adds the partition number. Each bank has two carry registers, which hold records until the record FIFO of the partition takes them. A read-modify-write started before a pick may still wrap after it, so the drain picks an entry only when the free carry registers outnumber the earlier read-modify-writes whose carry is not yet in a carry register. The mask goes into a carry register at t+2, so at a pick only a read whose sums are not yet known is counted. A carry register that leaves for the record FIFO at the pick edge counts as free, and a carry loaded at the edge of a pop takes the place that the older record leaves. When the record path is blocked, the bank stops before one carry could overwrite another. Four banks that wrap at one edge all keep their records. Carries are rare, so the record of each carry register is clocked through a clock gate only when it loads.
 
 Record path and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,6 +186,32 @@ Clocks, resets and modes
      - 0.05 ns
 
 The setup uncertainty is 3% of each period. The two clocks are asynchronous, and only the carry queue joins them. Its pointers and the signals of its reset handshake cross through the wrapper ``shg_sync``, and its data is read only behind the pointers.
+
+Clock trees
+~~~~~~~~~~~
+
+Most registers sit behind clock gates, and each level builds the branches behind its gates from the places of their sinks before the tree builder runs. The tree builder then takes only the root nets, clk_core in the partition and clk_core and clk_rdo in the top, and balances the gates, the free registers and the macros against the time behind each gate.
+
+A gate's sinks are split into groups of at most eight, none wider than 80 um. Each group is driven by an sg13g2_buf_4 leaf at its centre. An sg13g2_buf_8 placed beside the gate drives the leaves, with a level of sg13g2_buf_8 branch buffers between them where a gate has more than eight groups. A gate with a single group within 30 um of it drives that leaf itself. The root trees are built from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 in clusters of at most eight sinks within 60 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Reason
+   * - at most 8 sinks a buffer
+     - the kit's Liberty limits every net to a fanout of 8, and sign-off applies the limit to clock nets too
+   * - leaf sg13g2_buf_4, groups within 80 um
+     - a leaf carries at most 8 clock pins of 2.75 fF and the wire of its group, about 50 fF, into which the cell rises in about 103 ps at the slow corner and 68 ps at the typical one, inside the 150 ps limit at the registers' clock pins
+   * - sg13g2_buf_8 beside the gate
+     - the gate cell (sg13g2_slgcp_1) rises in about 105 ps into 23 fF and 167 ps into 39 fF at the typical corner, so it drives only the 8 fF input of this buffer and a short wire; the buffer drives up to 8 leaves of 3.5 fF and their wires, about 110 fF, in about 100 ps at the slow corner
+   * - root cells up to sg13g2_buf_8
+     - the root trees reach the gates, the free registers and the macros, whose loads a buf_8 drives within the slew limit; with sg13g2_buf_16 in the list the partition took 0.2 mW more and its setup slack was 0.22 ns lower
+   * - scan chains stitched again by clock net
+     - after the tree, each chain keeps its flops and its last flop and takes the flops of one clock net one after another, so that a chain crosses between branches as seldom as it can and hold repair on scan paths stays small
+
+The tree builder had built the branches behind the gates itself. In the partition it balanced almost every gated sink on its own, with 302 leaf buffers that each drove a single flop up to 400 um away, and gave 1,559 clock buffers for 4,180 flops. The run record Clock trees and power compares both trees.
 
 Resets
 ~~~~~~

@@ -22,8 +22,15 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 16 | shg_top | 081313d | GDS through the ECO stage (nothing to fix), whole sign-off with --record, SIGNOFF PASS | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
 | 17 | shg_partition | cf5ea38 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
 | 18 | shg_top | cf5ea38 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
+| 19 | shg_partition | 79d002e | release 1.0 rebuilt, whole sign-off with the workload power window, FAIL on the power goal (14.967 mW) and the record | +0.547 | 0 | +0.081 | 0 | 0 | 33,200 | 550,208 |
+| 20 | shg_top | 79d002e | release 1.0 rebuilt, whole sign-off with the workload power window, FAIL on the power goal (71.643 mW), the record, and levels (the partition's RTL changed in the working tree during the run) | +0.483 | 0 | +0.106 | 0 | 0 | 11,683 | 217,920 |
+| 21 | shg_partition | dbcca93 with the first gated branches | GDS, sign-off power, slack and clocks groups (13.508 mW) | +0.587 | 0 | +0.063 | 0 | 0 | | |
+| 22 | shg_partition | dbcca93 with the gated RTL, root buf_4 to buf_16 | GDS, sign-off power, slack and clocks groups (10.531 mW) | +0.277 | 0 | +0.072 | 0 | 0 | | |
+| 23 | shg_partition | dbcca93 with the gated RTL, root buf_2 to buf_8 | GDS, sign-off power, slack and clocks groups (10.332 mW) | +0.493 | 0 | +0.078 | 0 | 0 | | |
+| 24 | shg_partition | dbcca93 with the RTL of d5a3a6a and the tree of 4225030 | GDS, sign-off power, slack and clocks groups (10.049 mW) | +0.473 | 0 | +0.115 | 0 | 0 | | |
+| 25 | shg_top | dbcca93 with the tree of 9bf9086, on run 24 | GDS, sign-off power, slack and clocks groups (11.641 mW of its own) | +0.677 | 0 | +0.149 | 0 | 0 | | |
 
-Runs 4, 5, 7 to 12 and 15 to 18 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
+Runs 4, 5, 7 to 12 and 15 to 25 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
@@ -36,4 +43,5 @@ Records of the runs that decided something:
 - [eco_stage.rst](eco_stage.rst): the ECO stage of each level on its routed database, with nothing to fix on the final layouts and a planted case that it repaired
 - [final_outline_signoff.rst](final_outline_signoff.rst): the whole sign-off of both levels on the final outline under the die-area goals, SIGNOFF PASS, and the own checks on the same layouts (runs 15 and 16)
 - [worst_paths.rst](worst_paths.rst): where the worst setup and hold paths of each level and of the flat timing run, and what limits them
+- [clock_trees_power.rst](clock_trees_power.rst): power at the full event rate, what built the clock trees, the gated branches built from their sinks and the gating in the RTL (runs 19 to 25)
 - [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
