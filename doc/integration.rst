@@ -94,7 +94,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the top's registers, which is the reference of every port delay in the constraints. The chip must balance its clock so that the sorter's and the board's registers are clocked at that mean, and the block publishes its insertion delay, pin to mean arrival, for this. The partitions' registers are balanced to the same mean inside the block, and the partition's own insertion delay is the budget that the top's tree balances. Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
 
-The hand-off constraints name the reference explicitly. Each clock's port delays are given with ``-reference_pin`` at one register of the level, the one whose arrival stays nearest the mean at every corner, so a timer with the hand-off netlist and parasitics times the ports against the mean without any helper. The SDC's first lines name that register and give the mean and its own arrival at each corner.
+The hand-off constraints name the reference explicitly. Each clock's port delays are given with ``-reference_pin`` at the register of the level whose arrival lies nearest the mean at that corner, so there is one SDC for each mode and corner, and a timer with the hand-off netlist and parasitics times the ports against the mean without any helper. The first lines of each SDC name that register and give the mean and its own arrival.
 
 .. include:: generated/signoff_figures.rst
 
@@ -210,13 +210,13 @@ Hand-off views
    * - LEF (``LEVEL.lef``)
      - outline, signal pins, TopMetal1 supply straps, obstructions over the whole outline on Metal1 to Metal5, and on TopMetal1 everywhere outside the supply straps, so that the level above reaches the straps from TopMetal2
    * - Liberty (``LEVEL_CORNER.lib``)
-     - one timing view for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), in the functional mode, each written in a session that reads only its own corner's libraries, from the constraints without the driving cell
+     - one timing view for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), in the functional mode, each characterized from that corner's SPEF in a session that reads only its own corner's libraries, from the constraints without the driving cell
    * - netlist (``LEVEL.v``, ``LEVEL.pg.v``)
      - the final netlist without and with supply pins, in which the top's partitions are instances of one cell
    * - SPEF (``LEVEL_CORNER.spef``)
      - parasitics of the level's own wiring, extracted with the kit's rules and the technology LEF's via resistances. The rules are nominal only, so the slow and fast files scale the capacitance by 1.12 and 0.88, as the sign-off timer's max and min RC corners do
-   * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
-     - the constraints of each mode in one file that sources nothing, with the port budgets against a named reference pin, written by ``scripts/views/write_sdc.tcl``
+   * - SDC (``LEVEL_CORNER.func.sdc``, ``LEVEL_CORNER.shift.sdc``)
+     - the constraints of each mode and corner in one file that sources nothing, with the port budgets against the corner's reference pin, written by ``scripts/views/write_sdc.tcl``
 
 ``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the Liberty of the kit and, at the top, of the partition, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
 

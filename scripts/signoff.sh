@@ -31,6 +31,7 @@ step flat-timing make THREADS="$threads" check-flat-timing
 step topmetal2 make check-tm2
 step antenna make THREADS="$threads" check-antenna
 step ir-sum make check-ir-sum
+step power make power-breakdown
 step equivalence make THREADS="$threads" eq-final
 step rtl-trees make check-rtl-trees
 step sky130-netlist make THREADS="$threads" sim-sky130-netlist
