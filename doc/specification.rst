@@ -353,7 +353,7 @@ The kit's Liberty (all corners of the installed release 0.3.0) marks sg13g2_ante
      - placed only by the flow's antenna steps
    * - fill and decap cells
      - synthesis
-     - placed by the flow; decaps are kept out of the final layout, because they break the kit's Metal1 rule M1.b
+     - placed by the flow. Decaps fill the rows ahead of detailed routing, so that the router keeps its via pads clear of them. Gaps opened after routing get plain fill, because a decap placed beside a finished via pad can break the kit's Metal1 rule M1.b
    * - sg13g2_sdf* scan flops
      - synthesis
      - synthesis maps plain flops, and the layout flow swaps each for its scan twin before the power grid is built

@@ -8,24 +8,20 @@ setup_wires
 # fill and supplies
 # the route stage already fills ahead of the router, so this fills only what a later
 # edit of the routed database left open
-filler_placement $fill_cells
+filler_placement $plain_fill_cells
 global_connect
 check_placement
 
-# plain fill only
-set decaps {}
+# fill counts
+set decaps 0
 set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match *decap* [$master getName]]} {
-    lappend decaps [$inst getName]
-  }
-  if {[$master isFiller]} {
+    incr decaps
+  } elseif {[$master isFiller]} {
     incr fillers
   }
-}
-if {[llength $decaps] > 0} {
-  error "decap cells in the final layout: [lrange $decaps 0 9]"
 }
 
 # every supply pin on a net
@@ -53,5 +49,5 @@ lassign [cell_totals $block] count area
 puts $report "cells $count"
 puts $report "cell_area_um2 [format %.1f $area]"
 puts $report "fillers $fillers"
-puts $report "decaps 0"
+puts $report "decaps $decaps"
 close $report

@@ -16,7 +16,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 setup_wires
 
-# filler before routing
+# decaps and fill before routing
 filler_placement $fill_cells
 global_connect
 

@@ -30,8 +30,13 @@ set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# plain fill only, because the kit's decap cells break its Metal1 rule M1.b
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# fill ahead of detailed routing, decaps first, since the widest cell of the list is
+# placed first and fill_8 and fill_4 would take their place
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# plain fill after detailed routing, because a decap beside a finished via pad can
+# break the kit's Metal1 spacing (M1.b)
+set plain_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc read_libraries {corner} {
   global kit bank_master cell_corners sram_corners dont_use

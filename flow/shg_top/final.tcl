@@ -4,43 +4,27 @@ set block [ord::get_db_block]
 set out $::env(STAGE_OUT)
 file mkdir $out
 
-# the router's own antenna repair refills the rows around its diodes with any spacer
-# cell, decaps included, and the kit's decaps break its Metal1 rule M1.b, so they
-# are removed here and their gaps get plain fill with the same rails
-set removed 0
-foreach inst [$block getInsts] {
-  if {[string match *decap* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "decaps removed: $removed"
-
 # fill and supplies
-# the route stage fills ahead of the router, so this closes only the gaps above and
-# any that its last repair left, and global_connect ties the rails of every new filler
-filler_placement $fill_cells
+# the route stage fills ahead of the router, so this closes only the gaps that its
+# last repair left, and global_connect ties the rails of every new filler
+filler_placement $plain_fill_cells
 global_connect
 check_placement -verbose
 
-# plain fill only
-set decaps {}
+# fill counts and placement
+set decaps 0
 set fillers 0
 set unplaced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match *decap* [$master getName]]} {
-    lappend decaps [$inst getName]
-  }
-  if {[$master isFiller]} {
+    incr decaps
+  } elseif {[$master isFiller]} {
     incr fillers
   }
   if {![$inst isPlaced]} {
     lappend unplaced [$inst getName]
   }
-}
-if {[llength $decaps] > 0} {
-  error "decap cells in the final layout: [lrange $decaps 0 9]"
 }
 if {[llength $unplaced] > 0} {
   error "instances not placed: [lrange $unplaced 0 9]"
@@ -77,8 +61,7 @@ puts $report "cells $count"
 puts $report [format "cell_area_um2 %.1f" $area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $area / [row_area $block]}]]
 puts $report "fillers $fillers"
-puts $report "decaps 0"
-puts $report "decaps_replaced $removed"
+puts $report "decaps $decaps"
 foreach inst [concat [instances_of $partition_master] [instances_of $table_master] [instances_of $queue_master]] {
   set box [$inst getBBox]
   puts $report [format "macro %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]

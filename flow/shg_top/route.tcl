@@ -110,8 +110,9 @@ global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 
 # detailed routing
-# fill goes in first, since cells added next to finished wires can break spacing
+# decaps and fill go in first, since cells added next to finished wires can break spacing
 filler_placement $fill_cells
+global_connect
 detailed_route -output_drc $out/drc.rpt -verbose 1
 check_antennas -report_file $out/antenna.rpt
 

@@ -43,4 +43,11 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# fill ahead of detailed routing, decaps first, since the widest cell of the list is
+# placed first and fill_8 and fill_4 would take their place
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# plain fill after detailed routing, because a decap beside a finished via pad can
+# break the kit's Metal1 spacing (M1.b)
+set plain_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
