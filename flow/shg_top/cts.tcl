@@ -14,8 +14,11 @@ foreach port {clk_core clk_rdo} {
 }
 
 # clock trees
-# the kit's fanout limit of 8 holds on clock nets too, hence the cluster size
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $root_nets \
+# The kit's fanout limit of 8 holds on clock nets too, hence the cluster size. The
+# rows under the carry queue have no room for double-spaced clock wires: with the
+# builder's rule on its upper levels, the router took a gated branch of the output
+# register 4.8 mm round them and hold failed by 0.34 ns, so no net gets the rule.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $root_nets -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
