@@ -87,6 +87,22 @@ The plan was reviewed before design work, and its later changes again, each time
      - minor
      - Accepted. The floorplan is sized from the first synthesis's cell area, and the outline is fixed at RTL freeze. The partition starts at 60.8%. The top starts at 58.5%, because the carry queue sets the spine's height, and that miss stays open.
      - floorplan check (utilization), run record Height of the spine
+   * - R20. The hand-off Liberty views of both levels were characterized from one nominal SPEF at every corner, while sign-off times the slow corner with 1.12 and the fast one with 0.88 times the extracted capacitance.
+     - minor
+     - Accepted. Every timing view, the hand-off ones, the partition's views that the top reads and the top's own, is characterized from its corner's scaled SPEF in a session of its own, and the hand-off SDC names the register nearest the mean arrival of each corner.
+     - make check-views
+   * - R21. Flat timing read the flow's nominal extraction, and its worst hold was 24 ps below the partition's own.
+     - minor
+     - Accepted. The check reads each level's sign-off netlist and per-corner SPEF. The 24 ps came from the kit's newer Liberty, which the flow and the check read and whose pin capacitance ranges cost the worst path 19 ps, and from the nominal parasitics, which made another scan stitch the worst. The clock at the partition's pin accounted for none of it.
+     - make check-flat-timing, run record Worst paths of the final layouts
+   * - R22. The ECO stage read one nominal extraction for both corners, and its planted test cases were not committed.
+     - minor
+     - Accepted. The stage reads each corner's scaled SPEF, and make eco-planted-partition and make eco-planted-top rebuild the planted cases.
+     - run record ECO stage on the routed layouts
+   * - R23. Neither layout held a decap cell, on the claim that the kit's decaps break Metal1 rule M1.b.
+     - minor
+     - Accepted. The decap is clean alone and abutted. The marker comes from a decap placed after routing beside a router's via pad, so both levels now place decaps ahead of detailed routing and plain fill after it.
+     - sign-off DRC at both levels
    * - S1. A second carry from one bank overwrites the first while the record path is blocked, because a read-modify-write started before the bank stopped can still wrap.
      - serious
      - Accepted. Each bank has two carry registers, and an entry is picked only when the free registers outnumber the earlier read-modify-writes that may still wrap.
