@@ -98,6 +98,75 @@ The hand-off constraints name the reference explicitly. Each clock's port delays
 
 .. include:: generated/signoff_figures.rst
 
+Release 1.1 built the clock branches behind the gates anew, so the insertion delay moved against release 1.0 (run records Release 1.0 and Release 1.1). A chip that keeps its clock balanced to release 1.0's figures clocks the block's registers later by the change where it is positive and earlier where it is negative. The outputs then leave later by that amount and the inputs are captured later by it, so each output budget shrinks and each input budget grows by the change, and the reverse for a negative change. A chip balanced to the figures above sees the budgets of the limits unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Clock
+     - Level
+     - Corner
+     - Release 1.0 (ns)
+     - Release 1.1 (ns)
+     - Change (ns)
+   * - clk_core
+     - ``shg_top``
+     - slow
+     - 2.803
+     - 2.816
+     - +0.013
+   * - clk_core
+     - ``shg_top``
+     - typ
+     - 1.773
+     - 1.745
+     - -0.028
+   * - clk_core
+     - ``shg_top``
+     - fast
+     - 1.196
+     - 1.144
+     - -0.052
+   * - clk_rdo
+     - ``shg_top``
+     - slow
+     - 0.936
+     - 1.134
+     - +0.198
+   * - clk_rdo
+     - ``shg_top``
+     - typ
+     - 0.587
+     - 0.708
+     - +0.121
+   * - clk_rdo
+     - ``shg_top``
+     - fast
+     - 0.387
+     - 0.466
+     - +0.079
+   * - clk_core
+     - ``shg_partition``
+     - slow
+     - 1.729
+     - 1.531
+     - -0.198
+   * - clk_core
+     - ``shg_partition``
+     - typ
+     - 1.127
+     - 0.948
+     - -0.179
+   * - clk_core
+     - ``shg_partition``
+     - fast
+     - 0.779
+     - 0.616
+     - -0.163
+
+The partition's insertion delay is the budget that the top's tree balances, and the top's views of release 1.1 already take the new one. clk_rdo moved most, because the readout output register's gated branches reach 740 um of the spine under the carry queue and the tree builder balances the other clk_rdo registers to them.
+
 Resets
 ------
 
@@ -218,63 +287,70 @@ Hand-off views
    * - SDC (``LEVEL_CORNER.func.sdc``, ``LEVEL_CORNER.shift.sdc``)
      - the constraints of each mode and corner in one file that sources nothing, with the port budgets against the corner's reference pin, written by ``scripts/views/write_sdc.tcl``
 
-``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the Liberty of the kit and, at the top, of the partition, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
+``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the cells' Liberty and, at the top, the partition's, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. For this comparison it reads the copy of the cell Liberty that sign-off reads, the platform's. It times every mode and corner once more with the kit's newer copy, which the layout flow reads and which has pin capacitance ranges, and there no slack may be negative. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
 
-The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode. It comes out up to 104 ps lower than sign-off's, within the tolerance of 160 ps, because the router's extraction gives a few percent more wire capacitance than the sign-off command's (2.8% in the partition and 3.8% at the top, at the slow corner). In scan shift the two agree within 43 ps.
+The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode, with sign-off's copy of the cell Liberty and with the kit's. With sign-off's copy the standalone slack lies within 90 ps of sign-off's, against the tolerance of 160 ps. The rest is the router's extraction, which gives a few percent more wire capacitance than the sign-off command's, and it shows most on the partition's slow setup path, where long nets driven by small cells switch in over 1 ns. The kit's copy takes another 114 ps from that path. In scan shift the three agree within 33 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 10 16 16 15 15
+   :widths: 16 8 12 12 12 12 12 12
 
    * - Level
-     - Mode
      - Corner
      - Setup, sign-off (ns)
      - Setup, standalone (ns)
+     - Setup, kit's Liberty (ns)
      - Hold, sign-off (ns)
      - Hold, standalone (ns)
+     - Hold, kit's Liberty (ns)
    * - shg_partition
-     - func
      - slow
-     - 0.547
-     - 0.489
-     - 0.222
-     - 0.178
+     - 0.473
+     - 0.383
+     - 0.269
+     - 0.307
+     - 0.307
+     - 0.275
    * - shg_partition
-     - func
      - typ
-     - 0.995
-     - 0.952
-     - 0.142
-     - 0.111
+     - 1.111
+     - 1.115
+     - 1.082
+     - 0.196
+     - 0.196
+     - 0.167
    * - shg_partition
-     - func
      - fast
-     - 1.257
-     - 1.227
-     - 0.081
-     - 0.043
+     - 1.332
+     - 1.333
+     - 1.307
+     - 0.115
+     - 0.115
+     - 0.098
    * - shg_top
-     - func
      - slow
-     - 0.483
-     - 0.379
-     - 0.321
-     - 0.293
+     - 0.651
+     - 0.621
+     - 0.568
+     - 0.432
+     - 0.434
+     - 0.409
    * - shg_top
-     - func
      - typ
-     - 1.278
-     - 1.232
-     - 0.256
-     - 0.231
+     - 1.394
+     - 1.388
+     - 1.348
+     - 0.261
+     - 0.261
+     - 0.241
    * - shg_top
-     - func
      - fast
-     - 1.718
-     - 1.686
-     - 0.106
-     - 0.087
+     - 1.791
+     - 1.788
+     - 1.756
+     - 0.150
+     - 0.153
+     - 0.126
 
 The views rest on the IHP SRAM models of the kit. The sky130 build is a synthesized reference only, and it has no hand-off views.
 

@@ -23,6 +23,14 @@ view_liberty = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(VIEW_CELL_CORNER_$(2))
   $(foreach master,$(VIEW_SRAMS_$(1)),$(IHP)/sg13g2_sram/lib/$(master)_$(VIEW_SRAM_CORNER_$(2)).lib) \
   $(if $(filter shg_top,$(1)),$(VIEWS)/shg_partition_$(2).lib)
 
+# The standalone check compares the views with sign-off in the cell Liberty that
+# sign-off reads, the platform's copy. The kit's newer copy, which the flow reads,
+# has pin capacitance ranges and gave the partition's slow setup 0.11 ns less on a
+# path with slow transitions, so the check also times every corner with it and
+# wants no negative slack there.
+view_check_liberty = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$(VIEW_CELL_CORNER_$(2)).lib \
+  $(foreach master,$(VIEW_SRAMS_$(1)),$(IHP)/sg13g2_sram/lib/$(master)_$(VIEW_SRAM_CORNER_$(2)).lib)
+
 # the platform's LEFs, as the layout flows read them, and the partition's hand-off LEF at the top
 VIEW_LEF_shg_partition = $(VIEW_PLATFORM)/lef/sg13g2_tech.lef $(VIEW_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(VIEW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -116,7 +124,8 @@ VIEW_CHECK_ENVIRONMENT = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$
   VIEWS_LEVELS="$(VIEW_LEVELS)" VIEWS_CORNERS="$(VIEW_CORNERS)" VIEWS_MODES="$(VIEW_MODES)" VIEWS_TOLERANCE=0.02 \
   VIEWS_PYTHON=$(or $(PYTHON_EXE),python3) VIEWS_SIGNOFF=$(VIEW_SIGNOFF) VIEWS_THREADS=$(VIEW_THREADS) VIEWS_LAYOUT_RUN="$(PNR_RUN)" \
   $(foreach level,$(VIEW_LEVELS),VIEWS_DEF_$(level)=$(VIEW_DEF_$(level)) VIEWS_LEF_$(level)="$(filter-out $(VIEWS)/%,$(VIEW_LEF_$(level)))" \
-    $(foreach corner,$(VIEW_CORNERS),VIEWS_LIBERTY_$(level)_$(corner)="$(filter-out $(VIEWS)/%,$(call view_liberty,$(level),$(corner)))")) \
+    $(foreach corner,$(VIEW_CORNERS),VIEWS_LIBERTY_$(level)_$(corner)="$(call view_check_liberty,$(level),$(corner))" \
+      VIEWS_KIT_LIBERTY_$(level)_$(corner)="$(filter-out $(VIEWS)/%,$(call view_liberty,$(level),$(corner)))")) \
   $(foreach corner,$(VIEW_CORNERS),VIEWS_SIGNOFF_CORNER_$(corner)=$(VIEW_CELL_CORNER_$(corner)))
 
 check-views check-views-selftest: THREADS = $(VIEW_THREADS)

@@ -143,19 +143,29 @@ check_level() {
     local mode corner
     for mode in $VIEWS_MODES; do
         for corner in $VIEWS_CORNERS; do
-            local libraries_var=VIEWS_LIBERTY_${level}_$corner corner_var=VIEWS_SIGNOFF_CORNER_$corner libraries
+            local libraries_var=VIEWS_LIBERTY_${level}_$corner kit_var=VIEWS_KIT_LIBERTY_${level}_$corner
+            local corner_var=VIEWS_SIGNOFF_CORNER_$corner libraries kit_libraries
             libraries=${!libraries_var}
-            [ "$level" = shg_top ] && libraries="$libraries $views/shg_partition_$corner.lib"
+            kit_libraries=${!kit_var}
+            if [ "$level" = shg_top ]; then
+                libraries="$libraries $views/shg_partition_$corner.lib"
+                kit_libraries="$kit_libraries $views/shg_partition_$corner.lib"
+            fi
             summary=$out/timing_${mode}_$corner.txt
-            rm -f "$summary"
+            local kit_summary=$out/timing_kit_${mode}_$corner.txt
+            rm -f "$summary" "$kit_summary"
             VIEW_DESIGN=$level VIEW_SUMMARY=$summary VIEW_LIBERTY="$libraries" VIEW_NETLIST=$views/$level.v \
                 VIEW_SDC=$views/${level}_$corner.$mode.sdc VIEW_SPEF=$views/${level}_$corner.spef \
                 sta -no_init -exit scripts/views/timing.tcl > "$out/timing_${mode}_$corner.log" 2>&1
             code=$?
+            VIEW_DESIGN=$level VIEW_SUMMARY=$kit_summary VIEW_LIBERTY="$kit_libraries" VIEW_NETLIST=$views/$level.v \
+                VIEW_SDC=$views/${level}_$corner.$mode.sdc VIEW_SPEF=$views/${level}_$corner.spef \
+                sta -no_init -exit scripts/views/timing.tcl > "$out/timing_kit_${mode}_$corner.log" 2>&1
+            local kit_code=$?
             local problem
-            problem=$(grep -m 1 '^Error\|^Warning' "$out/timing_${mode}_$corner.log")
-            if [ $code -ne 0 ] || [ -n "$problem" ]; then
-                note 2 "the timer cannot read the views of $mode at $corner: ${problem:-exit $code}"
+            problem=$(grep -m 1 '^Error\|^Warning' "$out/timing_${mode}_$corner.log" "$out/timing_kit_${mode}_$corner.log")
+            if [ $code -ne 0 ] || [ $kit_code -ne 0 ] || [ -n "$problem" ]; then
+                note 2 "the timer cannot read the views of $mode at $corner: ${problem:-exit $code $kit_code}"
                 continue
             fi
             local side
@@ -169,11 +179,17 @@ check_level() {
                     note 2 "no sign-off figure ${side}_slack_${mode}_${!corner_var}_ns in $report"
                     continue
                 fi
+                local kit
+                if ! kit=$(value ${side}_slack_ns "$kit_summary") || ! [[ $kit =~ ^-?[0-9]+\.[0-9]+$ ]]; then
+                    note 2 "no $side slack line in $kit_summary"
+                    continue
+                fi
                 local row
-                row=$(awk -v a="$signed_off" -v b="$standalone" -v t="$tolerance" \
-                    'BEGIN { d = b - a; printf "%10.3f %10.3f %+8.3f %s", a, b, d, (d <= t && -d <= t) ? "within" : "beyond" }')
+                row=$(awk -v a="$signed_off" -v b="$standalone" -v t="$tolerance" -v k="$kit" \
+                    'BEGIN { d = b - a; printf "%10.3f %10.3f %+8.3f %s %10.3f", a, b, d, (d <= t && -d <= t) ? "within" : "beyond", k }')
                 printf '%-14s %-6s %-5s %-6s %s\n' "$level" "$mode" "$corner" "$side" "$row"
-                [[ $row == *within ]] || note 1 "$side slack of $mode at $corner differs from sign-off's by more than $tolerance ns"
+                [[ $row == *" within "* ]] || note 1 "$side slack of $mode at $corner differs from sign-off's by more than $tolerance ns"
+                awk -v k="$kit" 'BEGIN { exit !(k >= 0) }' || note 1 "$side slack of $mode at $corner is negative with the kit's cell Liberty: $kit ns"
             done
             if [ "$(value unannotated_drivers "$summary")" != 0 ] || [ "$(value check_setup_lines "$summary")" != 0 ]; then
                 note 1 "$mode at $corner: $(value unannotated_drivers "$summary") drivers without parasitics, $(value check_setup_lines "$summary") lines from check_setup"
@@ -186,7 +202,7 @@ check_level() {
 judge() {
     local views=$1 signoff=$2 out=$3 levels=$4
     local status=0 level
-    printf '%-14s %-6s %-5s %-6s %10s %10s %8s\n' level mode corner slack sign-off standalone diff
+    printf '%-14s %-6s %-5s %-6s %10s %10s %8s %6s %10s\n' level mode corner slack sign-off standalone diff '' kit
     for level in $levels; do
         check_level "$views" "$signoff" "$level" "$out/$level"
         local code=$?
