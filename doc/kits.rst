@@ -24,10 +24,10 @@ Each level is synthesized on its own: ``shg_partition`` alone, and ``shg_top`` w
      - Macro area (mm2)
    * - IHP
      - ``shg_partition``, one copy
-     - 26,956
-     - 963
+     - 26,727
+     - 1,080
      - 4,180
-     - 0.419
+     - 0.418
      - 4
      - 0.600
    * - IHP
@@ -40,18 +40,18 @@ Each level is synthesized on its own: ``shg_partition`` alone, and ``shg_top`` w
      - 0.153
    * - IHP
      - block, top and four partitions
-     - 114,641
-     - 4,301
+     - 113,725
+     - 4,769
      - 18,812
-     - 1.824
+     - 1.818
      - 19
      - 2.554
    * - sky130
      - ``shg_partition``, one copy
-     - 23,250
+     - 23,304
      - 6
      - 4,180
-     - 0.209
+     - 0.208
      - 8
      - 2.276
    * - sky130
@@ -64,16 +64,16 @@ Each level is synthesized on its own: ``shg_partition`` alone, and ``shg_top`` w
      - 0.572
    * - sky130
      - block, top and four partitions
-     - 98,486
+     - 98,702
      - 28
      - 18,812
-     - 0.906
+     - 0.902
      - 35
      - 9.677
    * - sky130
      - block, one level
-     - 98,571
-     - 1,102
+     - 99,154
+     - 1,310
      - 18,812
      - 0.907
      - 35

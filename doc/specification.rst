@@ -547,8 +547,8 @@ The first synthesis (IHP slow corner, ``make synth``) gives 15.6 um2 a cell in t
      - 1511.04 x 930.72 um, width a whole number of 0.48 um tracks
      - 1.406 mm2
    * - partition utilization at the floorplan
-     - 480,128 um2 of cells over 789,228 um2 of rows
-     - 60.8%
+     - 478,722 um2 of cells over 789,228 um2 of rows
+     - 60.7%
    * - spine height
      - 2.94 um to the first row, three rows under the queue, its 2.5 um pin-edge halo, 136.97 um and 2 um to the north partitions, rounded up to whole rows of the die
      - 157.08 um
@@ -561,7 +561,7 @@ The first synthesis (IHP slow corner, ``make synth``) gives 15.6 um2 a cell in t
 
 The top is about a third of its estimate, so the spine's height is set by the carry queue and not by its cells, and the top starts at 58.5% against the specification's 64%. With two rows under the queue (60.8%) the readout logic no longer fits beside the queue's read port, and the router overflows at the queue's west corner. The run record Height of the spine gives the trials.
 
-The floorplan check passes a start utilization within 2 points of its target. The partition's width moves in steps that keep the copies' origins a whole number of 76.8 um strap pitches apart with a channel of 5 to 25 um between them, so the width of 1495.03 um that 62% needs rounds up to 1511.04 um, and the partition starts at 60.8%. The next narrower width that keeps the channel within 25 um, about 1454 um, would start it near 65%, further from the target.
+The floorplan check passes a start utilization within 2 points of its target. The partition's width moves in steps that keep the copies' origins a whole number of 76.8 um strap pitches apart with a channel of 5 to 25 um between them, so the width of 1492.58 um that 62% needs rounds up to 1511.04 um, and the partition starts at 60.7%. The next narrower width that keeps the channel within 25 um, about 1454 um, would start it near 65%, further from the target.
 
 The outline fixed at RTL freeze, 3066.24 x 2052.54 um or 6,293,580 um2, is the ceiling of the die area in the limits. The final die is 3066.24 x 2041.20 um, or 6,258,809 um2 inside the 7 mm2 slot, with a ratio of 1.502. Each partition is 1511.04 x 930.72 um (1,406,355 um2), the spine is 157.08 um high and the channels between partitions are 24.96 um wide. The figures are those of ``make check-floorplan`` on the placed layouts of both levels.
 
