@@ -67,7 +67,7 @@ The supply pins VDD and VSS are the TopMetal1 straps of the top level, listed at
 
 Nothing of the block is drawn on TopMetal2 (``make check-tm2``), so the kit's rule TM2.bR over the block concerns only the chip's own lines. The chip must keep 5 um between two TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um, its VDD and VSS feed lines over the block included.
 
-The specification's limit of 2% static drop per rail is shared between the two levels, because their drops add. Each level has 1.0%, the partition measured from its own TopMetal1 pins and the top from its TopMetal1 pins, where the chip feeds it. The drop in the chip's grid above the feed points is not part of the block's share. ``make check-ir-sum`` adds the two levels' measured drops and holds the sum to 2%. The measured drops and the power are in the sign-off figures under Clocks. The power is that of the testbench's workload, and the top's figure includes its four partitions.
+The specification's limit of 2% static drop per rail is shared between the two levels, because their drops add. Each level has 1.0%, the partition measured from its own TopMetal1 pins and the top from its TopMetal1 pins, where the chip feeds it. The drop in the chip's grid above the feed points is not part of the block's share. ``make check-ir-sum`` adds the two levels' measured drops and holds the sum to 2%. The measured drops and the power are in the sign-off figures under Clocks. The power is counted over the testbench's workload window, two events per cycle over uniform bins, and the top's figure includes its four partitions at their own run's figure.
 
 Clocks
 ------

@@ -213,6 +213,11 @@ A gate's sinks are split into groups of at most eight, none wider than 80 um. Ea
 
 The tree builder had built the branches behind the gates itself. In the partition it balanced almost every gated sink on its own, with 302 leaf buffers that each drove a single flop up to 400 um away, and gave 1,559 clock buffers for 4,180 flops. The run record Clock trees and power compares both trees.
 
+Power
+~~~~~
+
+Power is judged at the full event rate, over the testbench's workload window of two events per cycle over uniform bins, against goals of 12.5 mW for a partition and 61.0 mW for the top with its four partitions. In that window a bank makes a buffer entry in about one cycle in eight, so every register of a partition that does not load in nearly every cycle sits behind a clock gate. The registers of the input path, the banks' memory ports and the top's event pipeline load in nearly every cycle and are clocked freely. Decap cells fill the rows of both levels ahead of detailed routing.
+
 Resets
 ~~~~~~
 

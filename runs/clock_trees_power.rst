@@ -172,3 +172,90 @@ Each experiment built the partition and then the top from their sources in a bui
      - 533
 
 The last partition build gave an insertion delay of 1.531, 0.948 and 0.616 ns at the slow, typical and fast corners, against 1.729, 1.127 and 0.779 ns in release 1.0, because a gated branch now has two buffers behind its gate. The top's tree balances to the partition's views, and the top's own insertion delay stayed within 56 ps (clk_core) and 131 ps (clk_rdo) of release 1.0's at every corner.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Runs 26 and 27 are the whole sign-off runs of release 1.1. Power and its split are sign-off's in the workload window, from ``make power-breakdown`` (generated tables ``runs/power/release_1.1_shg_partition.rst`` and ``runs/power/release_1.1_shg_top.rst``). Clock buffers and the arrival at the registers are from ``make clock-report`` on the final layouts, which scales the flow's extraction per corner as sign-off does. Its mean includes the SRAMs' clock pins and reads up to 0.2 ns below sign-off's insertion delay, which the integration notes give. Spread is the latest minus the earliest arrival, SRAMs included, and skew is sign-off's clock check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - shg_partition, 1.0
+     - shg_partition, 1.1
+     - shg_top, 1.0
+     - shg_top, 1.1
+   * - power in the window (mW)
+     - 14.967
+     - 10.063
+     - 71.643
+     - 51.645
+   * - the top's own cells (mW)
+     -
+     -
+     - 11.774
+     - 11.391
+   * - clock buffers and gates (mW)
+     - 4.719
+     - 2.240
+     - 2.378
+     - 2.038
+   * - flops clocked in most cycles, count and mW
+     - 740, 4.225
+     - 244, 1.426
+     - 721, 4.588
+     - 721, 4.578
+   * - gated flops, count and mW
+     - 3,440, 1.396
+     - 3,936, 1.767
+     - 1,371, 0.128
+     - 1,371, 0.124
+   * - clock gates
+     - 134
+     - 154
+     - 40
+     - 40
+   * - clock buffers
+     - 1,559
+     - 1,017
+     - 687
+     - 492
+   * - of which buf_2, buf_4, buf_8, buf_16
+     - 0, 893, 231, 435
+     - 89, 697, 231, 0
+     - 0, 604, 61, 22
+     - 122, 277, 93, 0
+   * - clk_core mean arrival, slow, typ, fast (ns)
+     - 1.649, 1.043, 0.691
+     - 1.510, 0.925, 0.592
+     - 2.729, 1.689, 1.110
+     - 2.796, 1.719, 1.113
+   * - clk_core spread, slow, typ, fast (ns)
+     - 1.473, 0.901, 0.567
+     - 1.405, 0.835, 0.511
+     - 2.066, 1.271, 0.842
+     - 2.146, 1.315, 0.860
+   * - clk_rdo mean arrival, slow, typ, fast (ns)
+     -
+     -
+     - 0.929, 0.572, 0.369
+     - 1.130, 0.694, 0.447
+   * - clock skew, sign-off (ns)
+     - 0.584
+     - 0.612
+     - 0.092
+     - 0.175
+   * - clock slew at the registers, typical, sign-off (ps)
+     - 57
+     - 71
+     - 53
+     - 66
+   * - setup, hold (ns)
+     - +0.547, +0.081
+     - +0.473, +0.115
+     - +0.483, +0.106
+     - +0.651, +0.150
+
+The partition's power fell by 4.90 mW: 2.48 mW in the clock buffers and gates, 2.80 mW in the flops that are no longer clocked in every cycle, against 0.37 mW more in the flops that are now gated. The SRAMs and the logic are unchanged. At the top the clock buffers took 0.34 mW less. Its 721 flops clocked in every cycle, the lane pipeline, transport, packer, skid, frame counts and arbiter, load in nearly every cycle at the full event rate, so gating them was not tried. The decaps add about 0.014 mW of leakage to each partition.
