@@ -1,20 +1,11 @@
 # clock network of each final layout: buffers by cell and the arrival at the
 # registers per corner
 CLOCK_BUILD := $(BUILD)/work/clock
-CLOCK_CELLS = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
-CLOCK_SRAM = $(IHP)/sg13g2_sram/lib/$(1)_$(2).lib
-CLOCK_CORNER_slow := slow_1p08V_125C
-CLOCK_CORNER_typ := typ_1p20V_25C
-CLOCK_CORNER_fast := fast_1p32V_m40C
-CLOCK_SRAM_CORNER_slow := slow_1p08V_125C
-CLOCK_SRAM_CORNER_typ := typ_1p20V_25C
-CLOCK_SRAM_CORNER_fast := fast_1p32V_m55C
 
-CLOCK_PARTITION_LIBS = $(call CLOCK_CELLS,$(CLOCK_CORNER_$(1))) \
-  $(call CLOCK_SRAM,RM_IHPSG13_1P_512x64_c2_bm_bist,$(CLOCK_SRAM_CORNER_$(1)))
-CLOCK_TOP_LIBS = $(call CLOCK_CELLS,$(CLOCK_CORNER_$(1))) \
-  $(call CLOCK_SRAM,RM_IHPSG13_1P_256x16_c2_bm_bist,$(CLOCK_SRAM_CORNER_$(1))) \
-  $(call CLOCK_SRAM,RM_IHPSG13_2P_256x32_c2_bm_bist,$(CLOCK_SRAM_CORNER_$(1))) \
+# the kit's Liberty by corner, as the hand-off views name it, and the partition's
+# own timing views at the top
+CLOCK_PARTITION_LIBS = $(call view_liberty,shg_partition,$(1))
+CLOCK_TOP_LIBS = $(filter-out $(VIEWS)/%,$(call view_liberty,shg_top,$(1))) \
   $(BUILD)/shg_partition/views/shg_partition_$(1).lib
 
 .PHONY: clock-report
