@@ -192,7 +192,7 @@ Clock trees
 
 Most registers sit behind clock gates, and each level builds the branches behind its gates from the places of their sinks before the tree builder runs. The tree builder then takes only the root nets, clk_core in the partition and clk_core and clk_rdo in the top, and balances the gates, the free registers and the macros against the time behind each gate.
 
-A gate's sinks are split into groups of at most eight, none wider than 80 um. Each group is driven by an sg13g2_buf_4 leaf at its centre. An sg13g2_buf_8 placed beside the gate drives the leaves, with a level of sg13g2_buf_8 branch buffers between them where a gate has more than eight groups. A gate with a single group within 30 um of it drives that leaf itself. The root trees are built from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 in clusters of at most eight sinks within 60 um.
+A gate's sinks are split into groups of at most eight, none wider than 80 um. Each group is driven by an sg13g2_buf_4 leaf at its centre. An sg13g2_buf_8 placed beside the gate drives the leaves, with a level of sg13g2_buf_8 branch buffers between them where a gate has more than eight groups. A gate with a single group within 30 um of it drives that leaf itself. The root trees are built from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 in clusters of at most eight sinks within 60 um. In the partition the root trunk runs from the clk_core pin on the spine side across the logic region to the gates and to the clock pins of the four SRAMs in the column, which the tree clocks earlier by their own internal clock delay. At the top the clk_core trunk runs along the spine from the west pin to the gates, the top's free registers and the four partitions' clock pins, whose registers the partitions' timing views place about 1.5 ns behind the pin at the slow corner, and the clk_rdo trunk serves only the east end from the east pin. No clock net carries the builder's double-spacing rule at the top, because the rows under the carry queue have no room for it.
 
 .. list-table::
    :header-rows: 1
