@@ -31,14 +31,17 @@ def judge(level, folder, finals, corners, digests):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f'{level}: missing {path}')
 
-    # every DEF and GDS of a level's final stage that the run read
+    # every DEF and GDS of a level's final stage that the run read, and the LEF view
+    # of a level below, which a run of the layout groups reads in place of its GDS
     compared = []
     for name, listed in report.get('inputs', {}).items():
         parts = name.split('/')
-        owner = next((other for other in finals if parts[-1] in (other + '.def', other + '.gds')), None)
-        if owner is None or parts[-2:-1] != ['final']:
+        owner = next((other for other in finals if parts[-1] in (other + '.def', other + '.gds', other + '.lef')), None)
+        if owner is None or parts[-2:-1] != (['views'] if parts[-1].endswith('.lef') else ['final']):
             continue
         current = os.path.join(finals[owner], parts[-1])
+        if parts[-1].endswith('.lef'):
+            current = os.path.join(os.path.dirname(os.path.normpath(finals[owner])), 'views', parts[-1])
         if not os.path.isfile(current):
             faults.append(f'{level}: the run read {name}, and {current} does not exist')
             continue
@@ -47,7 +50,7 @@ def judge(level, folder, finals, corners, digests):
             digests[current] = sha256(current)
         if digests[current] != listed:
             faults.append(f'{level}: the run read another {parts[-1]} than {current}')
-    if not any(name.startswith(level + '.') for name in compared):
+    if not any(name in (level + '.def', level + '.gds') for name in compared):
         faults.append(f'{level}: {report_path} lists no DEF or GDS of {level} to compare')
     if not faults:
         print(f'{level}: {folder}, verdict {report.get("verdict")}, same {" and ".join(sorted(compared))} as the build')
