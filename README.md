@@ -4,40 +4,40 @@ Martigues-SHG is the sinogram histogrammer of a PET acquisition chip, ported fro
 
 ![Top level, routed, with the four partitions and the spine](doc/pictures/shg_top.png)
 
-Release 1.0. Both levels pass the whole sign-off, `shg_partition` and then `shg_top`, each ending in SIGNOFF PASS, and `make signoff` rebuilds them from a clean checkout with the same result. One target of the specification that the sign-off command does not measure, the top's start utilization, is missed and stays open, and every other own check passes. The section Release 1.0 lists what is closed and open.
+Release 1.1. Both levels pass the whole sign-off, `shg_partition` and then `shg_top`, each ending in SIGNOFF PASS, and `make signoff` rebuilds them from a clean checkout with the same result. Power is counted at the full event rate, over the testbench's window of two events per cycle, and meets its goals: 10.06 mW in each partition against 12.5 mW, and 51.64 mW for the whole block against 61.0 mW. One target of the specification that the sign-off command does not measure, the top's start utilization, is missed and stays open, and every other own check passes. The section Release 1.1 lists what is closed and open.
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on a clean checkout (run record Release 1.0), which rebuilt both levels and reproduced the whole sign-off runs 15 and 16 of [runs/](runs/README.md). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the release run of `make signoff` on a clean checkout (run record Release 1.1), which rebuilt both levels and reproduced the whole sign-off runs 26 and 27 of [runs/](runs/README.md). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
-| core clock, setup | 125 MHz (8.0 ns) | +0.547 ns | +0.483 ns | sign-off slack, both modes, all corners |
+| core clock, setup | 125 MHz (8.0 ns) | +0.473 ns | +0.651 ns | sign-off slack, both modes, all corners |
 | readout clock, setup | 100 MHz (10.0 ns) | | in the top's slack above | sign-off slack |
-| scan shift | 25 MHz (40 ns) | +16.925 ns | +6.472 ns | sign-off slack, mode shift |
-| hold | 50 ps uncertainty, fast corner | +0.081 ns | +0.106 ns | sign-off slack |
+| scan shift | 25 MHz (40 ns) | +16.833 ns | +6.612 ns | sign-off slack, mode shift |
+| hold | 50 ps uncertainty, fast corner | +0.115 ns | +0.150 ns | sign-off slack |
 | event port | 5.2 ns input and output delay | | met | sign-off sdc and slack |
 | readout port | 4.5 ns input and output delay | | met | sign-off sdc and slack |
 | throughput | 2.0 events per cycle over uniform bins | | 2.000 | testbench run workload |
 | event-to-merge latency | at most 7 cycles | | 6 cycles | make check-latency |
 | record credit round trip | covered by 8 credits | | 5 cycles, no credit stall | make check-credit |
-| flat timing over both levels | no negative slack | | setup +0.491 ns, hold +0.057 ns | make check-flat-timing |
+| flat timing over both levels | no negative slack | | setup +0.362 ns, hold +0.098 ns | make check-flat-timing, on the sign-off netlists and corner parasitics |
 | antennas across the partitions' edges | no marker of the kit's rules | | 0 markers on the merged GDS | make check-antenna |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 shape | no TopMetal2 shape | make check-tm2 |
 | outline | about 3:2, inside 7 mm2, at most the die area fixed at RTL freeze | 1511.04 x 930.72 um, 1,406,355 um2 | 3066.24 x 2041.20 um, 1.50, 6,258,809 um2 | floorplan check, sign-off goals |
-| utilization at start | 62% and 64%, within the floorplan check's 2 points | 60.8% | **58.5% (missed)** | floorplan check |
+| utilization at start | 62% and 64%, within the floorplan check's 2 points | 60.7% | **58.5% (missed)** | floorplan check |
 | channels between partitions | at most 25 um | | 24.96 um | floorplan check |
-| static IR drop | 2% per rail over both levels | 0.042% | 0.040%; 0.082% summed over both levels | sign-off ir, make check-ir-sum |
-| power over the workload | | 11.00 mW | 52.49 mW with the four partitions | sign-off power |
-| cells | 55,000 and 36,000 at most | 26,956 | 6,817 | synthesis |
+| static IR drop | 2% per rail over both levels | 0.055% | 0.063%; 0.116% summed over both levels | sign-off ir, make check-ir-sum |
+| power at the full event rate | at most 12.5 mW and 61.0 mW (goals in the limits) | 10.06 mW | 51.64 mW with the four partitions | sign-off power, workload window; make power-breakdown |
+| cells | 55,000 and 36,000 at most | 26,727 | 6,817 | synthesis |
 | DRC and LVS | clean, no waiver | clean | clean, partitions as signed-off blocks | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 86.7%, 90% | sign-off mutants |
 | scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | make check-floorplan, make check-scan-shift |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | standalone slack within 58 ps of sign-off | within 104 ps of sign-off | make check-views |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | standalone slack within 90 ps of sign-off, positive with the kit's cell Liberty | within 30 ps of sign-off, positive with the kit's cell Liberty | make check-views |
 | sky130 reference | netlist passes the full testbench | | 4 of 4 runs pass | make sim-sky130-netlist |
 
-The floorplan check allows 2 points around each start utilization. The partition needs that tolerance, because its width moves in steps that keep the mirrored copies' supply straps aligned with a channel of at most 25 um, and the nearest width to 62% starts it at 60.8% (specification, section Sizes and margins). The top misses even with it: the carry queue, 136.97 um tall like every 256-word two-port macro of the kit, sets the spine's height.
+The floorplan check allows 2 points around each start utilization. The partition needs that tolerance, because its width moves in steps that keep the mirrored copies' supply straps aligned with a channel of at most 25 um, and the nearest width to 62% starts it at 60.7% (specification, section Sizes and margins). The top misses even with it: the carry queue, 136.97 um tall like every 256-word two-port macro of the kit, sets the spine's height.
 
 ## Building
 
@@ -60,6 +60,9 @@ The test command is `make ci`, which `.ci/run` calls after installing any missin
 | `make check-latency check-credit` | the event-to-merge latency and the record path's credit round trip |
 | `make eq-final` | the last netlist of each level proved equal to the RTL |
 | `make sim-sky130-netlist` | the full testbench on the sky130 reference netlist |
+| `make power-breakdown` | the power of each level by unit and kind, from its last whole sign-off run |
+| `make clock-report` | the clock buffers by cell and the arrival at the registers per corner, on the final layouts |
+| `make eco-planted-partition eco-planted-top` | the ECO stage on planted copies of the routed layouts (outside CI) |
 | `make signoff` | every level rebuilt to GDS, a whole sign-off at each level and every own check, closing with a line a level and check (outside CI) |
 
 Each stage writes its database under `build/`, and is redone only when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
@@ -77,9 +80,25 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 - [Runs](runs/README.md): the table of layout and sign-off runs and a record of each run that decided something
 - [Kits](doc/kits.rst): cells and macro area by level on IHP and sky130, the check that both kits read one RTL tree, and the sky130 reference's testbench results
 
+## Release 1.1
+
+The figures above are those of the release run at commit b7bb887 (run record Release 1.1). Release 1.1 recovers power at the full event rate, where release 1.0 took 14.97 mW in each partition and 71.64 mW in all.
+
+- Power against the goals, in the testbench's workload window: `shg_partition` 10.06 mW against 12.5 mW, `shg_top` 51.64 mW against 61.0 mW with the four partitions (11.39 mW of its own). The causes and the steps are in the run record Clock trees and power at the full event rate.
+  - The branches behind the clock gates are built from their sinks, with a buffer beside each gate, and the tree builder takes only the root nets. The partition's tree fell from 1,559 to 1,017 buffers and from 4.72 to 2.24 mW, the top's from 687 to 492 buffers and from 2.38 to 2.04 mW.
+  - The carry registers and the coalescing buffers' flags and age order load through clock gates, which took the partition's flops clocked in every cycle from 740 to 244 and their power from 4.23 to 1.43 mW.
+  - After the tree each scan chain is stitched again by clock net, and flat hold is +0.098 ns at the fast corner (+0.062 ns on release 1.0 with the same check).
+- Change in insertion delay against release 1.0, sign-off's mean at slow, typical and fast: `shg_top` clk_core +0.013, -0.028 and -0.052 ns, clk_rdo +0.198, +0.121 and +0.079 ns, and `shg_partition` clk_core -0.198, -0.179 and -0.163 ns. The integration notes give it per corner as a change in port timing.
+- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the lock, the power goals and the renewed record of `runs/signoff.csv` included.
+- Review findings of this release, each with its fix and covering check in the review table (R20 to R23): the hand-off Liberty views and the ECO stage read each corner's parasitics, flat timing reads the sign-off netlists and corner SPEF and the 24 ps gap is traced, decap cells fill both levels ahead of detailed routing, and the planted ECO cases are make targets.
+- Open, row by row in `signoff/pending`:
+  - `floorplan_top_utilization`: the top starts at 58.5% against 64%. The carry queue sets the spine's height, and its 375 pins on one edge need three rows under it; with two rows (60.8%) the readout logic did not fit beside the queue's read port and the router overflowed (run record Height of the spine).
+- Release bars: `signoff run --release` at both levels, SIGNOFF PASS with 30 and 31 checks (run record Release 1.1). At this size it leaves out the kit's extra DRC rules, which the whole runs of the release run ran clean. Nothing of the sign-off command is open.
+- Not checked: the inside of the kit's SRAMs (black boxes in DRC and LVS), the layer density, which is left to the chip's fill, and glitch power.
+
 ## Release 1.0
 
-The figures above are those of the release run at commit cf5ea38 (run record Release 1.0), on the layouts of the frozen RTL.
+Release 1.0's figures are those of the release run at commit cf5ea38 (run record Release 1.0), on the layouts of the frozen RTL, with power counted over the whole workload run (11.00 mW in each partition and 52.49 mW in all).
 
 - Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the die-area goals and the record of `runs/signoff.csv` included.
 - Closed: the specification, interface and review table; the Murphi models; the RTL of both levels at full size; the testbench with its reference model; constraints by mode; synthesis on IHP and sky130, by level on both, with equivalence proofs; floorplan, power grid, scan, placement, clock tree, routing, ECO stage and GDS of both levels; hand-off views of both levels that stand alone; the project's own checks listed in the table above, each with a self-test that must see it fail.
@@ -90,4 +109,4 @@ The figures above are those of the release run at commit cf5ea38 (run record Rel
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ed789a, and `rtl/` has not changed since. The die outline fixed at RTL freeze, 3066.24 x 2052.54 um (6,293,580 um2), is the ceiling of the die-area goal in the limits. The spine was lowered after the freeze, so the final die is 3066.24 x 2041.20 um (specification, section Sizes and margins). A later RTL change needs a reason from a report, a review or a failing test, written in its commit. BUFFER_ENTRIES is 12, which gives the partition 26,956 cells, nearest the 27,500 of the estimate.
+The RTL was frozen at commit 0ed789a. The die outline fixed at RTL freeze, 3066.24 x 2052.54 um (6,293,580 um2), is the ceiling of the die-area goal in the limits. The spine was lowered after the freeze, so the final die is 3066.24 x 2041.20 um (specification, section Sizes and margins). A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changed the RTL once, at commit d5a3a6a: the carry registers and the coalescing buffers' flags and age order now load through clock gates, for the reason in the power breakdown of release 1.0 (run record Clock trees and power at the full event rate). Nothing at the ports changed. BUFFER_ENTRIES is 12, which gives the partition 26,727 cells, near the 27,500 of the estimate.

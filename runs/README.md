@@ -31,8 +31,10 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 25 | shg_top | dbcca93 with the tree of 9bf9086, on run 24 | GDS, sign-off power, slack and clocks groups (11.641 mW of its own) | +0.677 | 0 | +0.149 | 0 | 0 | | |
 | 26 | shg_partition | 7409682 | GDS with decaps, whole sign-off with --record, SIGNOFF PASS (10.063 mW) | +0.473 | 0 | +0.115 | 0 | 0 | 32,012 | 524,004 |
 | 27 | shg_top | 7409682 | GDS with decaps, whole sign-off with --record, SIGNOFF PASS (51.645 mW) | +0.651 | 0 | +0.150 | 0 | 0 | 10,062 | 205,813 |
+| 28 | shg_partition | b7bb887 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.473 | 0 | +0.115 | 0 | 0 | 32,012 | 524,004 |
+| 29 | shg_top | b7bb887 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.651 | 0 | +0.150 | 0 | 0 | 10,062 | 205,813 |
 
-Runs 4, 5, 7 to 12 and 15 to 27 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
+Runs 4, 5, 7 to 12 and 15 to 29 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
@@ -47,3 +49,4 @@ Records of the runs that decided something:
 - [worst_paths.rst](worst_paths.rst): where the worst setup and hold paths of each level and of the flat timing run, and what limits them
 - [clock_trees_power.rst](clock_trees_power.rst): power at the full event rate, what built the clock trees, the gated branches built from their sinks, the gating in the RTL, and release 1.1 against release 1.0 (runs 19 to 27)
 - [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
+- [release_1.1.rst](release_1.1.rst): the release run of release 1.1 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 28 and 29)
