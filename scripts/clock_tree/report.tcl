@@ -3,6 +3,7 @@
 set here [file dirname [info script]]
 source $here/../../flow/lib/parasitics.tcl
 source $here/../../flow/lib/reports.tcl
+source $here/details.tcl
 
 set corners {slow typ fast}
 define_corners {*}$corners
@@ -23,3 +24,11 @@ foreach corner $corners spef [write_corner_spefs $::env(CLOCK_SPEF) [file rootna
   read_spef -corner $corner $spef
 }
 report_clock_tree $out
+
+# nets by kind, the ends of each tree and sign-off's skew pair
+set walk [walk_clock_nets [ord::get_db_block]]
+set report [open $out a]
+report_clock_nets $report $walk
+report_clock_ends $report $walk $corners 5
+report_signoff_skew $report $::env(CLOCK_SIGNOFF) $corners
+close $report
