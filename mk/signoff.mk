@@ -18,4 +18,4 @@ signoff-top: signoff-partition
 # what the sign-off command does not measure
 own-checks:
 	$(MAKE) THREADS=$(THREADS) check-floorplan check-scan-shift check-xprop check-latency check-credit check-flat-timing \
-	  check-tm2 check-antenna check-ir-sum power-breakdown eq-final check-rtl-trees sim-sky130-netlist check-views
+	  check-clock-slew slew-report check-tm2 check-antenna check-ir-sum power-breakdown eq-final check-rtl-trees sim-sky130-netlist check-views

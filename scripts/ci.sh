@@ -56,10 +56,14 @@ step latency make THREADS="$threads" check-latency check-latency-selftest check-
 step layout-partition signoff_layout shg_partition
 step layout-top signoff_layout shg_top
 
-# timing of both levels linked flat, the TopMetal2 spacing rule on both GDS files,
-# and the antenna ratios of the merged top across the partitions' edges
+# timing of both levels linked flat, the clock trees' transitions by level and flat,
+# the data transitions, the TopMetal2 spacing rule on both GDS files, and the
+# antenna ratios of the merged top across the partitions' edges
 step flat-timing make THREADS="$threads" FLAT_PARTITION_SIGNOFF=build/signoff/ci_shg_partition_layout \
     FLAT_TOP_SIGNOFF=build/signoff/ci_shg_top_layout check-flat-timing check-flat-timing-selftest
+step clock-slew make FLAT_PARTITION_SIGNOFF=build/signoff/ci_shg_partition_layout \
+    FLAT_TOP_SIGNOFF=build/signoff/ci_shg_top_layout check-clock-slew check-clock-slew-selftest
+step slew-report make slew-report slew-report-selftest
 step topmetal2 make check-tm2 check-tm2-selftest
 step antenna make THREADS="$threads" check-antenna check-antenna-selftest
 

@@ -28,6 +28,8 @@ step four-state make THREADS="$threads" check-xprop
 step latency make THREADS="$threads" check-latency
 step credit make THREADS="$threads" check-credit
 step flat-timing make THREADS="$threads" check-flat-timing
+step clock-slew make check-clock-slew
+step slew-report make slew-report
 step topmetal2 make check-tm2
 step antenna make THREADS="$threads" check-antenna
 step ir-sum make check-ir-sum
