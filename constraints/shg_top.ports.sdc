@@ -12,6 +12,10 @@ if {![info exists driver_cell]} {
 set_driving_cell -lib_cell $driver_cell -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transition limits, derived in the specification (section Transition limits)
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set rdo [at_mean_arrival clk_rdo]

@@ -16,6 +16,11 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# transition limit on every pin, which the constraints set, derived in the
+# specification (section Transition limits)
+[timing]
+max_slew_ns = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shg_partition.func.sdc"]

@@ -23,6 +23,11 @@ gds = "build/shg_partition/final/shg_partition.gds"
 lib = { slow = "build/shg_partition/views/shg_partition_slow.lib", typical = "build/shg_partition/views/shg_partition_typ.lib", fast = "build/shg_partition/views/shg_partition_fast.lib" }
 report = "build/signoff/shg_partition/report.json"
 
+# transition limit on every pin, which the constraints set, derived in the
+# specification (section Transition limits)
+[timing]
+max_slew_ns = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shg_top.func.sdc"]
