@@ -178,13 +178,14 @@ proc channel_group_of {inst macro_groups} {
   return ""
 }
 
-# a cell outside its region moves to the middle of its loads and drivers, held
-# inside the region, so that legalizing does not leave it at the region's nearest edge
-proc channel_move_inside {inst boxes} {
+# place inside the region for a cell: its own place if it lies inside, else the
+# middle of its loads and drivers, held inside the region, so that legalizing does
+# not leave it at the region's nearest edge
+proc channel_place_inside {inst boxes} {
   set box [lindex $boxes 0]
   set bbox [$inst getBBox]
   if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]} {
-    return
+    return [list [$bbox xMin] [$bbox yMin]]
   }
   set xs 0
   set ys 0
@@ -215,20 +216,43 @@ proc channel_move_inside {inst boxes} {
     }
   }
   if {$count == 0} {
-    return
+    return {}
   }
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set x [expr {min(max($xs / $count - $width / 2, [$box xMin]), [$box xMax] - $width)}]
   set y [expr {min(max($ys / $count - $height / 2, [$box yMin]), [$box yMax] - $height)}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  return [list $x $y]
 }
 
-# cells that the repairs and the clock tree add, such as buffers and tie cells, join
+# whether a net into the cell already reaches the group, from its driver or another load
+proc channel_fed_from {inst group macro_groups} {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [channel_group_of [$other getInst] $macro_groups] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Cells that the repairs and the clock tree add, such as buffers and tie cells, join
 # the group of the region that holds every one of their loads, so that legalizing
-# keeps them there
-proc channel_regroup {block macro_groups} {
+# keeps them there. With a pull (um), a cell with a single load, fed by a net that
+# reaches nothing in the region, stays out when it lies further than the pull from
+# its place inside. Such a cell is a repair buffer along a long net from the logic,
+# and pulling it in leaves the driver with the whole run to the region, a chain of
+# them one by one. Before routing the pull stays off, because the buffers left at
+# the channels' mouths overflowed the routes into them.
+proc channel_regroup {block macro_groups {pull {}}} {
+  if {$pull ne ""} {
+    set pull [ord::microns_to_dbu $pull]
+  }
   set joined 0
   set changed 1
   while {$changed} {
@@ -261,13 +285,64 @@ proc channel_regroup {block macro_groups} {
           }
         }
       }
-      if {$loads > 0 && $target ne "" && $target ne "NONE"} {
+      if {$loads == 0 || $target eq "" || $target eq "NONE"} {
+        continue
+      }
+      set place [channel_place_inside $inst [[$target getRegion] getBoundaries]]
+      if {![llength $place]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign $place inside_x inside_y
+      if {$pull eq "" || $loads > 1 || [channel_fed_from $inst $target $macro_groups]
+          || abs($inside_x - $x) + abs($inside_y - $y) <= $pull} {
         $target addInst $inst
-        channel_move_inside $inst [[$target getRegion] getBoundaries]
+        $inst setLocation $inside_x $inside_y
+        $inst setPlacementStatus PLACED
         incr joined
         set changed 1
       }
     }
   }
   return $joined
+}
+
+# A gate whose sinks all lie in one channel joins its group and moves to their
+# middle. Placed by its enable logic outside the channel, the weak gate drove up
+# to 495 um of wire into it, and those branches set the partition's skew.
+proc channel_gates_inside {block macro_groups} {
+  set moved 0
+  foreach gate [clock_gates $block] {
+    set net [output_net $gate]
+    if {[$gate getGroup] ne "NULL" || $net eq "NULL"} {
+      continue
+    }
+    set target ""
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set group [channel_group_of [$pin getInst] $macro_groups]
+      if {$group eq "" || ($target ne "" && $group ne $target)} {
+        set target ""
+        break
+      }
+      set target $group
+      lappend sinks [concat [list $pin] [pin_location $pin]]
+    }
+    if {$target eq ""} {
+      continue
+    }
+    set box [lindex [[$target getRegion] getBoundaries] 0]
+    set master [$gate getMaster]
+    lassign [centre $sinks] x y
+    set x [expr {min(max($x - [$master getWidth] / 2, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    $target addInst $gate
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
 }

@@ -137,3 +137,62 @@ proc build_gated_branches {block leaf_master branch_master size span reach} {
   }
   return $counts
 }
+
+# A gate further than distance (um) from the middle of its sinks moves there, ahead
+# of legalizing, so that its branch starts among the sinks. The placer puts a gate
+# by its enable logic, and a gate far from its sinks costs a long gated branch,
+# which the tree builder then balances the whole clock to.
+proc place_gates_at_sinks {block distance} {
+  set distance [ord::microns_to_dbu $distance]
+  set moved 0
+  foreach gate [clock_gates $block] {
+    set net [output_net $gate]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend sinks [concat [list $pin] [pin_location $pin]]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    lassign [centre $sinks] x y
+    lassign [pin_location [$gate findITerm GCLK]] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $distance} {
+      continue
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
+# a clock net that drives buffers, gates or a partition's clock port, as against a
+# leaf net, which drives register and memory clock pins alone
+proc clock_trunk_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|inv|lgcp|slgcp)|^shg_partition$} [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# double spacing on every trunk net of the clock trees, except the nets named in skip
+proc assign_clock_spacing {block rule skip} {
+  create_ndr -name $rule -spacing *2
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![clock_trunk_net $net] || [$net getName] in $skip} {
+      continue
+    }
+    assign_ndr -ndr $rule -net [$net getName]
+    incr ruled
+  }
+  return $ruled
+}

@@ -9,6 +9,8 @@ set hold_margin 0.02
 # sign-off's slow corner takes the extracted capacitance times 1.12, so the limits
 # keep a fifth in hand, as in the route stage
 set repair_margin 20
+# repair buffers on the long nets into the channels stay along the nets
+set regroup_pull 60
 
 set out $build/eco
 file mkdir $out
@@ -26,15 +28,23 @@ setup_wires
 # items on the routed wires
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out/eco.spef
+set spefs {}
 foreach corner {slow fast} {
-  read_spef -corner $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
+  dict set spefs $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
+  read_spef -corner $corner [dict get $spefs $corner]
 }
+read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
 set before [eco_items]
 append_violators $out/eco_violators.rpt before
 set changes [dict create added {} resized {} moved {} removed {}]
 set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0]
 
-if {[eco_item_count $before] == 0} {
+# Sign-off's extraction read a pin 3% slower than this stage's slow corner, so the
+# transitions are repaired with their margin whenever a pin lies within a tenth of
+# its limit, violation or not.
+set slew_near [expr {[sta::max_slew_check_slack] < 0.1 * [sta::max_slew_check_limit]}]
+
+if {[eco_item_count $before] == 0 && !$slew_near} {
   write_stage eco
   set after $before
 } else {
@@ -46,16 +56,18 @@ if {[eco_item_count $before] == 0} {
   # repairs
   # pin swaps, clones and removed buffers would rewire cells that keep their place,
   # so the repairs only insert and resize
-  if {[eco_item_count $before {slew capacitance fanout}] > 0} {
+  if {[eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   }
   if {[eco_item_count $before setup] > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
-  if {[eco_item_count $before hold] > 0} {
+  # a driver sized up for its transition can speed a path into a hold miss, so hold
+  # is repaired after any transition repair too
+  if {[eco_item_count $before hold] > 0 || [eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
-  channel_regroup $block $macro_groups
+  channel_regroup $block $macro_groups $regroup_pull
   place_changed_cells $block $snapshot
   set changes [changed_cells $block $snapshot]
 
@@ -82,8 +94,10 @@ if {[eco_item_count $before] == 0} {
   extract_parasitics -ext_model_file $rc_rules
   write_spef $out/eco.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
+    dict set spefs $corner [write_corner_spefs $out/eco.spef $out/eco $corner]
+    read_spef -corner $corner [dict get $spefs $corner]
   }
+  read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
   set after [eco_items]
   append_violators $out/eco_violators.rpt after
 }

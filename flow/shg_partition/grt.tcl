@@ -23,6 +23,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -congestion_report_file $build/grt/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 
 # repair on the routes
 # limits keep a margin here, because extraction after detailed routing reads
@@ -36,6 +37,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 write_stage grt
 report_stage grt $build/grt/grt.rpt
 report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded -fields {slew cap fanout} > $build/grt/setup_paths.rpt

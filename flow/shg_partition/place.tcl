@@ -25,6 +25,12 @@ scan_stitch $block $scan_chains scan_in scan_out $scan_band $synchronizer_first_
 # after the stitching, which moves the scan ports onto their chains
 buffer_ports -inputs -outputs
 
+# a tie cell beside each of its loads
+# Sign-off times the transitions of constant nets, which the flow's timer leaves
+# out, and repairs had grown one tie cell's net into a tree of inverters whose
+# slow edges broke the transition limit at the registers' reset pins.
+repair_tie_fanout -separation 1.0
+
 # timing-driven placement
 # cells that the repairs add join the channel region of their loads before legalizing
 set macro_groups [channel_macro_groups $block $bank_master]

@@ -6,6 +6,8 @@ set hold_margin 0.05
 # sign-off's slow corner takes the extracted capacitance times 1.12, so the limits
 # keep a fifth in hand
 set repair_margin 20
+# repair buffers on the long nets into the channels stay along the nets
+set regroup_pull 60
 
 file mkdir $build/route
 read_corners {slow fast}
@@ -28,6 +30,7 @@ detailed_route -output_drc $build/route/drc.rpt
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route/route.spef
 read_spef $build/route/route.spef
+read_constraints {read_spef $build/route/route.spef}
 set block [ord::get_db_block]
 set macro_groups [channel_macro_groups $block $bank_master]
 set snapshot [cell_snapshot $block]
@@ -36,7 +39,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-channel_regroup $block $macro_groups
+channel_regroup $block $macro_groups $regroup_pull
 detailed_placement
 set rerouted [remove_changed_wires $block $snapshot]
 global_route -end_incremental
@@ -50,6 +53,7 @@ write_stage route
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route/route.spef
 read_spef $build/route/route.spef
+read_constraints {read_spef $build/route/route.spef}
 report_stage route $build/route/route.rpt
 set file [open $build/route/drc.rpt]
 set violations [regexp -all {violation type} [read $file]]

@@ -86,6 +86,18 @@ proc write_stage {stage} {
   write_def [stage_file $stage def]
 }
 
+# The port budgets count from a register that the constraints pick by its clock
+# arrival when they are read, so they are read again over each stage's wires. Read
+# before any parasitics, they picked a register 0.54 ns off the mean. A load that
+# the constraints set is timed wrongly until the parasitics are read again, so the
+# given command annotates them once more.
+proc read_constraints {annotate} {
+  read_sdc $::env(PARTITION_SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  uplevel 1 $annotate
+}
+
 proc setup_wires {} {
   global platform signal_layers clock_layers
   source $platform/setRC.tcl

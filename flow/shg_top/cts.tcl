@@ -6,6 +6,8 @@ file mkdir $out
 # gated branches, built from the sinks' places, so that the tree builder takes
 # the root nets alone
 set block [ord::get_db_block]
+puts "clock gates moved to their sinks: [place_gates_at_sinks $block $clock_gate_pull]"
+detailed_placement
 build_gated_branches $block $clock_leaf_buffer $clock_branch_buffer $clock_cluster_size $clock_gated_span $clock_gate_reach
 report_clock_tree $out/gated_branches.rpt
 set root_nets {}
@@ -26,17 +28,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_
 scan_restitch_by_clock $block $out/chains.rpt
 
 # the port budgets count from the mean clock arrival at the registers, which
-# exists only now, so the constraints are read again over the built tree
+# exists only now, so the constraints are read again over the built tree's wires
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 
 # timing repair over the tree
-estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# double spacing on the trunk nets, those of the gated branches too
+puts "clock nets with the spacing rule: [assign_clock_spacing $block clock_double_spacing $clock_spacing_exceptions]"
 
 # reports
 estimate_parasitics -placement

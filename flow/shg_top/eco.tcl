@@ -19,15 +19,23 @@ file mkdir $out
 # items on the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/shg_top.spef
+set spefs {}
 foreach corner {slow fast} {
-  read_spef -corner $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
+  dict set spefs $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
+  read_spef -corner $corner [dict get $spefs $corner]
 }
+read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
 set before [eco_items]
 append_violators $out/eco_violators.rpt before
 set changes [dict create added {} resized {} moved {} removed {}]
 set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0]
 
-if {[eco_item_count $before] == 0} {
+# Sign-off's extraction read a pin 3% slower than this stage's slow corner, so the
+# transitions are repaired with their margin whenever a pin lies within a tenth of
+# its limit, violation or not.
+set slew_near [expr {[sta::max_slew_check_slack] < 0.1 * [sta::max_slew_check_limit]}]
+
+if {[eco_item_count $before] == 0 && !$slew_near} {
   write_stage $out
   set after $before
 } else {
@@ -39,13 +47,15 @@ if {[eco_item_count $before] == 0} {
   # repairs
   # pin swaps, clones and removed buffers would rewire cells that keep their place,
   # so the repairs only insert and resize
-  if {[eco_item_count $before {slew capacitance fanout}] > 0} {
+  if {[eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   }
   if {[eco_item_count $before setup] > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
-  if {[eco_item_count $before hold] > 0} {
+  # a driver sized up for its transition can speed a path into a hold miss, so hold
+  # is repaired after any transition repair too
+  if {[eco_item_count $before hold] > 0 || [eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
   place_changed_cells $block $snapshot
@@ -74,8 +84,10 @@ if {[eco_item_count $before] == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/shg_top.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
+    dict set spefs $corner [write_corner_spefs $out/shg_top.spef $out/shg_top $corner]
+    read_spef -corner $corner [dict get $spefs $corner]
   }
+  read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
   set after [eco_items]
   append_violators $out/eco_violators.rpt after
 }

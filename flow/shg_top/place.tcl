@@ -26,6 +26,10 @@ top_scan_stitch $block [scan_flops_of clk_core] $core_chains $scan_band $scan_fi
 top_scan_stitch $block [scan_flops_of clk_rdo] $rdo_chains $scan_band $scan_first_stage $report
 close $report
 
+# a tie cell beside each of its loads, since sign-off times the transitions of
+# constant nets, which the flow's timer leaves out
+repair_tie_fanout -separation 1.0
+
 # placement with the chains
 global_placement -timing_driven -incremental -density $place_density
 

@@ -102,7 +102,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 global_route -start_incremental
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -123,6 +125,7 @@ write_stage $out
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/shg_top.spef
 read_spef $out/shg_top.spef
+read_constraints {read_spef $out/shg_top.spef}
 report_checks -corner slow -path_delay max -group_path_count 50 -format summary > $out/setup_summary.rpt
 report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 50 -format summary > $out/hold_summary.rpt

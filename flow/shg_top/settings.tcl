@@ -35,10 +35,13 @@ set clock_leaf_buffer sg13g2_buf_4
 set clock_branch_buffer sg13g2_buf_8
 set clock_gated_span 80
 set clock_gate_reach 30
+set clock_gate_pull 100
 set hold_margin 0.15
+set clock_spacing_exceptions {}
 
 # routing
 set antenna_margin 10
+set route_repair_margin 10
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

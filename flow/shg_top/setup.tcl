@@ -32,6 +32,16 @@ proc load_stage {database clock_tree_built} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# The port budgets count from a register that the constraints pick by its clock
+# arrival when they are read, so they are read again over each stage's wires. A
+# load that the constraints set is timed wrongly until the parasitics are read
+# again, so the given command annotates them once more.
+proc read_constraints {annotate} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  uplevel 1 $annotate
+}
+
 proc write_stage {folder} {
   file mkdir $folder
   write_db $folder/shg_top.odb
