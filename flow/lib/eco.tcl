@@ -61,6 +61,29 @@ proc eco_item_count {items {kinds {hold setup slew capacitance fanout}}} {
   return $total
 }
 
+# whether a data pin, one whose limit lies above the clock trees', is within the
+# given fraction of its transition limit, from the timer's report of the worst pins
+proc data_slew_near {file fraction} {
+  report_check_types -max_slew -max_count 5000 -digits 4 > $file
+  set channel [open $file]
+  set pins 0
+  set near 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> limit slew slack]} {
+      continue
+    }
+    incr pins
+    if {$limit > 0.5 && $slack < $fraction * $limit} {
+      set near 1
+    }
+  }
+  close $channel
+  if {$pins == 0} {
+    error "no pin read from $file"
+  }
+  return $near
+}
+
 proc append_violators {file when} {
   set report [open $file a]
   puts $report "violators $when"

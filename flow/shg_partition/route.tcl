@@ -1,10 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/eco.tcl
+source [file dirname [info script]]/../lib/parasitics.tcl
 
 set setup_margin 0.05
 set hold_margin 0.05
-# sign-off's slow corner takes the extracted capacitance times 1.12, so the limits
-# keep a fifth in hand
+# the nets that the repair changes read longer once routed again, so the limits keep
+# a fifth in hand
 set repair_margin 20
 # repair buffers on the long nets into the channels stay along the nets
 set regroup_pull 60
@@ -25,12 +26,17 @@ global_connect
 detailed_route -output_drc $build/route/drc.rpt
 
 # repair on extracted wires
-# the global routes read shorter than the wires that the router drew, so the limits,
-# setup and hold are repaired once more and the changed nets are routed again
+# The global routes read shorter than the wires that the router drew, so the limits,
+# setup and hold are repaired once more and the changed nets are routed again, on
+# each corner's parasitics as sign-off scales them.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route/route.spef
-read_spef $build/route/route.spef
-read_constraints {read_spef $build/route/route.spef}
+set spefs {}
+foreach corner {slow fast} {
+  dict set spefs $corner [write_corner_spefs $build/route/route.spef $build/route/route $corner]
+  read_spef -corner $corner [dict get $spefs $corner]
+}
+read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
 set block [ord::get_db_block]
 set macro_groups [channel_macro_groups $block $bank_master]
 set snapshot [cell_snapshot $block]
@@ -52,8 +58,11 @@ check_antennas -report_file $build/route/antennas.rpt
 write_stage route
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route/route.spef
-read_spef $build/route/route.spef
-read_constraints {read_spef $build/route/route.spef}
+foreach corner {slow fast} {
+  dict set spefs $corner [write_corner_spefs $build/route/route.spef $build/route/route $corner]
+  read_spef -corner $corner [dict get $spefs $corner]
+}
+read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file}}
 report_stage route $build/route/route.rpt
 set file [open $build/route/drc.rpt]
 set violations [regexp -all {violation type} [read $file]]

@@ -10,16 +10,32 @@ puts "clock gates moved to their sinks: [place_gates_at_sinks $block $clock_gate
 detailed_placement
 build_gated_branches $block $clock_leaf_buffer $clock_branch_buffer $clock_cluster_size $clock_gated_span $clock_gate_reach
 report_clock_tree $out/gated_branches.rpt
-set root_nets {}
-foreach port {clk_core clk_rdo} {
-  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+
+# clk_rdo's buffer at its pin
+# The readout registers lie up to 1 mm west of the east pin, and the tree builder put
+# its root among them, so the pin's own driver ran 690 um of wire; a buf_16 beside
+# the pin drives that run and the builder starts from its output.
+set rdo_port [$block findBTerm clk_rdo]
+set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_port_buffer -net [[$rdo_port getNet] getName] \
+  -buffer_name clk_rdo_port_buffer -net_name clk_rdo_port_net]]
+[$rdo_port getNet] setSigType CLOCK
+set pin_box [[lindex [$rdo_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$buffer setLocation [expr {[$core xMax] - [[$buffer getMaster] getWidth]}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+$buffer setPlacementStatus PLACED
+detailed_placement
+foreach pin [$buffer getITerms] {
+  if {[$pin isOutputSignal]} {
+    [$pin getNet] setSigType CLOCK
+    set rdo_root [[$pin getNet] getName]
+  }
 }
+set root_nets [list [[[$block findBTerm clk_core] getNet] getName] $rdo_root]
 
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too, hence the cluster size. The
-# rows under the carry queue have no room for double-spaced clock wires: with the
-# builder's rule on its upper levels, the router took a gated branch of the output
-# register 4.8 mm round them and hold failed by 0.34 ns, so no net gets the rule.
+# builder's own rule stays off, because every trunk net gets the spacing rule once
+# the tree is built.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $root_nets -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter

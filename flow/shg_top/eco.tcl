@@ -31,9 +31,9 @@ set changes [dict create added {} resized {} moved {} removed {}]
 set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0]
 
 # Sign-off's extraction read a pin 3% slower than this stage's slow corner, so the
-# transitions are repaired with their margin whenever a pin lies within a tenth of
-# its limit, violation or not.
-set slew_near [expr {[sta::max_slew_check_slack] < 0.1 * [sta::max_slew_check_limit]}]
+# transitions are repaired with their margin whenever a data pin lies within a tenth
+# of its limit, violation or not.
+set slew_near [data_slew_near $out/slew_margin.rpt 0.1]
 
 if {[eco_item_count $before] == 0 && !$slew_near} {
   write_stage $out
