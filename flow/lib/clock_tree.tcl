@@ -196,3 +196,26 @@ proc assign_clock_spacing {block rule skip} {
   }
   return $ruled
 }
+
+# The tree builder's buffers whose loads see an edge slower than limit (ns) become
+# the given master. Sign-off's extraction read the trunk's long nets about 15% slower
+# than the flow's, so the limit sits that far under the clock-path limit.
+proc size_clock_trunk {master limit} {
+  set sized 0
+  foreach cell [get_cells clkbuf_*] {
+    if {[get_property [get_lib_cells -of_objects $cell] name] eq $master} {
+      continue
+    }
+    set worst 0.0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      replace_cell [get_full_name $cell] $master
+      incr sized
+    }
+  }
+  return $sized
+}

@@ -5,6 +5,8 @@ set root_buffer sg13g2_buf_8
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 600
+set trunk_buffer sg13g2_buf_16
+set trunk_slew 0.16
 set leaf_buffer sg13g2_buf_4
 set branch_buffer sg13g2_buf_8
 set gated_span 80
@@ -48,6 +50,10 @@ scan_restitch_by_clock $block $build/cts/chains.rpt
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints {estimate_parasitics -placement}
+
+# the tree's slowest trunk nets get a stronger driver
+puts "clock buffers sized up: [size_clock_trunk $trunk_buffer $trunk_slew]"
+estimate_parasitics -placement
 
 # timing repair
 repair_design
