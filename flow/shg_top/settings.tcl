@@ -33,7 +33,7 @@ set clock_port_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_leaf_buffer sg13g2_buf_4
-set clock_branch_buffer sg13g2_buf_8
+set clock_branch_buffer sg13g2_buf_16
 set clock_gated_span 80
 set clock_gate_reach 30
 set clock_gate_pull 100
