@@ -103,6 +103,26 @@ The plan was reviewed before design work, and its later changes again, each time
      - minor
      - Accepted. The decap is clean alone and abutted. The marker comes from a decap placed after routing beside a router's via pad, so both levels now place decaps ahead of detailed routing and plain fill after it.
      - sign-off DRC at both levels
+   * - R24. A clock-path limit of 0.3 ns at the slow corner would pass a register clock pin that fails sign-off's 150 ps at typical, since slow clock edges are about 1.53 times the typical ones (sg13g2_buf_4 into 50 fF: 0.1025 against 0.0671 ns).
+     - major
+     - Accepted. The clock-path limit is 0.22 ns at slow, set in the constraints, and the own check also holds register and SRAM clock pins to 150 ps at typical.
+     - make check-clock-slew at every corner and mode, both levels and flat
+   * - R25. The partition's constraints drive clk_core from an sg13g2_buf_4, while the top may deliver a slower edge there, and neither level reads the partition's trunk with the real one.
+     - major
+     - Accepted in part. The top delivers at most 0.15 ns at each partition pin, and the flat check reads the partition's clock-tree pins behind the top's real edge. The partition's constraints cannot state 0.15 ns, because sign-off holds every input to the buf_4 driving cell, which hides an input transition; the item stays open in signoff/pending.
+     - make check-clock-slew on the flat design with the sign-off netlists and corner parasitics
+   * - R26. The rows under the carry queue already hold clk_rdo's congested nets, and with the spacing rule the router had detoured a branch 4.8 mm there and hold failed.
+     - major
+     - Accepted. The readout output register's gates now stand at the middle of their flops, so the head gate's branch no longer runs under the queue and the spare gate's reaches half as far, and every trunk net carries the rule. Each step was judged at global route by overflow and fast-corner hold before it was kept.
+     - global route of every run in the run record Transition limits and clock nets; clk_rdo insertion delay in sign-off and make clock-report
+   * - R27. The top repaired transitions on placement estimates only, and a spine net repaired to 0.95 ns, such as the core reset's 1,300 um run to u_partition3/rst_core_n, reads about 1.06 ns at sign-off's slow corner.
+     - major
+     - Accepted. The top repairs after the tree and on the global routes with the partition's margins, and the ECO stage of both levels repairs every pin within a tenth of its limit on the extracted wires.
+     - sign-off electrical check at both levels
+   * - R28. The kit's delay tables step from 0.641 to 1.263 ns and its setup and hold tables from 0.516 to 1.263 ns, so a 1.0 ns limit does not keep paths on table points.
+     - minor
+     - Accepted. The specification justifies the limit as a bound on the part of delay, setup and hold that grows with the transition, and on the short-circuit power and noise window of slow edges, and records that 0.64 ns cost 0.48 ns of setup slack.
+     - specification, section Transition limits
    * - S1. A second carry from one bank overwrites the first while the record path is blocked, because a read-modify-write started before the bank stopped can still wrap.
      - serious
      - Accepted. Each bank has two carry registers, and an entry is picked only when the free registers outnumber the earlier read-modify-writes that may still wrap.

@@ -96,76 +96,88 @@ The port budgets count from the mean clock arrival at the top's registers, which
 
 The hand-off constraints name the reference explicitly. Each clock's port delays are given with ``-reference_pin`` at the register of the level whose arrival lies nearest the mean at that corner, so there is one SDC for each mode and corner, and a timer with the hand-off netlist and parasitics times the ports against the mean without any helper. The first lines of each SDC name that register and give the mean and its own arrival.
 
+The block's constraints drive clk_core and clk_rdo, like every other pin, from an sg13g2_buf_4, and its clock trees are built and checked for that edge. At the slow corner it reaches clk_core's first buffer in 0.044 ns and the sg13g2_buf_16 beside the clk_rdo pin in 0.056 ns. Inside the block the top delivers clk_core to each partition's pin within 0.073 ns, where a partition allows 0.15 ns, and the partition's first clock buffer then sees at most 0.078 ns on the flat design. Every pin of both clock trees stays under 0.22 ns at the slow corner and every register clock pin under 150 ps at the typical one, and every other pin under 1.0 ns (``make check-clock-slew``, sign-off's electrical check).
+
 .. include:: generated/signoff_figures.rst
 
-Release 1.1 built the clock branches behind the gates anew, so the insertion delay moved against release 1.0 (run records Release 1.0 and Release 1.1). A chip that keeps its clock balanced to release 1.0's figures clocks the block's registers later by the change where it is positive and earlier where it is negative. The outputs then leave later by that amount and the inputs are captured later by it, so each output budget shrinks and each input budget grows by the change, and the reverse for a negative change. A chip balanced to the figures above sees the budgets of the limits unchanged.
+Releases 1.1 and 1.2 built the clock trees anew, so the insertion delay moved against release 1.0 (run records Release 1.0, Release 1.1 and Transition limits and clock nets). A chip that keeps its clock balanced to release 1.0's figures clocks the block's registers later by the change where it is positive and earlier where it is negative. The outputs then leave later by that amount and the inputs are captured later by it, so each output budget shrinks and each input budget grows by the change, and the reverse for a negative change. A chip balanced to the figures above sees the budgets of the limits unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 16 16 16 16
+   :widths: 12 16 10 14 14 14 20
 
    * - Clock
      - Level
      - Corner
      - Release 1.0 (ns)
      - Release 1.1 (ns)
-     - Change (ns)
+     - Release 1.2 (ns)
+     - Change from 1.0 (ns)
    * - clk_core
      - ``shg_top``
      - slow
      - 2.803
      - 2.816
-     - +0.013
+     - 2.378
+     - -0.425
    * - clk_core
      - ``shg_top``
      - typ
      - 1.773
      - 1.745
-     - -0.028
+     - 1.470
+     - -0.303
    * - clk_core
      - ``shg_top``
      - fast
      - 1.196
      - 1.144
-     - -0.052
+     - 0.962
+     - -0.234
    * - clk_rdo
      - ``shg_top``
      - slow
      - 0.936
      - 1.134
-     - +0.198
+     - 0.963
+     - +0.027
    * - clk_rdo
      - ``shg_top``
      - typ
      - 0.587
      - 0.708
-     - +0.121
+     - 0.609
+     - +0.022
    * - clk_rdo
      - ``shg_top``
      - fast
      - 0.387
      - 0.466
-     - +0.079
+     - 0.409
+     - +0.022
    * - clk_core
      - ``shg_partition``
      - slow
      - 1.729
      - 1.531
-     - -0.198
+     - 1.551
+     - -0.178
    * - clk_core
      - ``shg_partition``
      - typ
      - 1.127
      - 0.948
-     - -0.179
+     - 0.975
+     - -0.152
    * - clk_core
      - ``shg_partition``
      - fast
      - 0.779
      - 0.616
-     - -0.163
+     - 0.648
+     - -0.131
 
-The partition's insertion delay is the budget that the top's tree balances, and the top's views of release 1.1 already take the new one. clk_rdo moved most, because the readout output register's gated branches reach 740 um of the spine under the carry queue and the tree builder balances the other clk_rdo registers to them.
+The partition's insertion delay is the budget that the top's tree balances, and the top's views take the new one. clk_rdo is back within 0.03 ns of release 1.0 at every corner: release 1.1 had placed the readout output register's gates at the carry queue's west end, 730 um from their flops, and release 1.2 places every gate among its sinks and drives the clk_rdo tree from an sg13g2_buf_16 beside its pin. clk_core at the top arrives 0.43 ns earlier at slow than in release 1.0, because its gated branches are built from sg13g2_buf_16 and the tree builder balances the free registers to those faster branches.
 
 Resets
 ------
@@ -289,7 +301,7 @@ Hand-off views
 
 ``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the cells' Liberty and, at the top, the partition's, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. For this comparison it reads the copy of the cell Liberty that sign-off reads, the platform's. It times every mode and corner once more with the kit's newer copy, which the layout flow reads and which has pin capacitance ranges, and there no slack may be negative. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
 
-The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode, with sign-off's copy of the cell Liberty and with the kit's. With sign-off's copy the standalone slack lies within 90 ps of sign-off's, against the tolerance of 160 ps. The rest is the router's extraction, which gives a few percent more wire capacitance than the sign-off command's, and it shows most on the partition's slow setup path, where long nets driven by small cells switch in over 1 ns. The kit's copy takes another 114 ps from that path. In scan shift the three agree within 33 ps.
+The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode, with sign-off's copy of the cell Liberty and with the kit's. With sign-off's copy the standalone slack lies within 33 ps of sign-off's, against the tolerance of 160 ps, and the kit's copy takes at most another 54 ps. The difference comes from the router's extraction, which gives a few percent more wire capacitance than the sign-off command's. In release 1.1 the partition's gap was 90 ps and the kit's copy took another 114 ps, most of both on a slow setup path whose long nets switched in over 1 ns; under the transition limit the partition's gap is 4 ps at that corner. In scan shift the three agree within 23 ps.
 
 .. list-table::
    :header-rows: 1
@@ -305,52 +317,52 @@ The table below gives the standalone slack that ``make check-views`` measured on
      - Hold, kit's Liberty (ns)
    * - shg_partition
      - slow
-     - 0.473
-     - 0.383
-     - 0.269
-     - 0.307
-     - 0.307
-     - 0.275
+     - 0.749
+     - 0.746
+     - 0.703
+     - 0.260
+     - 0.274
+     - 0.252
    * - shg_partition
      - typ
-     - 1.111
-     - 1.115
-     - 1.082
-     - 0.196
-     - 0.196
-     - 0.167
+     - 1.120
+     - 1.117
+     - 1.085
+     - 0.142
+     - 0.150
+     - 0.132
    * - shg_partition
      - fast
      - 1.332
-     - 1.333
-     - 1.307
-     - 0.115
-     - 0.115
-     - 0.098
+     - 1.330
+     - 1.305
+     - 0.069
+     - 0.074
+     - 0.059
    * - shg_top
      - slow
-     - 0.651
-     - 0.621
-     - 0.568
-     - 0.432
-     - 0.434
-     - 0.409
+     - 0.580
+     - 0.547
+     - 0.493
+     - 0.447
+     - 0.456
+     - 0.430
    * - shg_top
      - typ
-     - 1.394
-     - 1.388
-     - 1.348
-     - 0.261
-     - 0.261
-     - 0.241
+     - 1.344
+     - 1.340
+     - 1.293
+     - 0.247
+     - 0.252
+     - 0.240
    * - shg_top
      - fast
-     - 1.791
-     - 1.788
-     - 1.756
-     - 0.150
-     - 0.153
-     - 0.126
+     - 1.763
+     - 1.761
+     - 1.730
+     - 0.141
+     - 0.143
+     - 0.134
 
 The views rest on the IHP SRAM models of the kit. The sky130 build is a synthesized reference only, and it has no hand-off views.
 

@@ -192,7 +192,9 @@ Clock trees
 
 Most registers sit behind clock gates, and each level builds the branches behind its gates from the places of their sinks before the tree builder runs. The tree builder then takes only the root nets, clk_core in the partition and clk_core and clk_rdo in the top, and balances the gates, the free registers and the macros against the time behind each gate.
 
-A gate's sinks are split into groups of at most eight, none wider than 80 um. Each group is driven by an sg13g2_buf_4 leaf at its centre. An sg13g2_buf_8 placed beside the gate drives the leaves, with a level of sg13g2_buf_8 branch buffers between them where a gate has more than eight groups. A gate with a single group within 30 um of it drives that leaf itself. The root trees are built from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 in clusters of at most eight sinks within 60 um. In the partition the root trunk runs from the clk_core pin on the spine side across the logic region to the gates and to the clock pins of the four SRAMs in the column, which the tree clocks earlier by their own internal clock delay. At the top the clk_core trunk runs along the spine from the west pin to the gates, the top's free registers and the four partitions' clock pins, whose registers the partitions' timing views place about 1.5 ns behind the pin at the slow corner, and the clk_rdo trunk serves only the east end from the east pin. No clock net carries the builder's double-spacing rule at the top, because the rows under the carry queue have no room for it.
+A gate is first placed among its sinks. In the partition, a gate whose sinks all lie in one channel joins that channel's region at their middle, which moves the capture and sum gates of each bank off the logic region, from where each drove up to 495 um of wire into the channel. At the top, a gate more than 100 um from the middle of its sinks moves there before legalizing, among them the readout output register's two gates, which the placer had put at the carry queue's west end, 730 um from their flops.
+
+A gate's sinks are split into groups of at most eight, none wider than 80 um. Each group is driven by an sg13g2_buf_4 leaf at its centre. An sg13g2_buf_8 placed beside the gate drives the leaves, with a level of sg13g2_buf_8 branch buffers between them where a gate has more than eight groups. The top uses sg13g2_buf_16 for both, because its gated branches run along the spine, the readout output register's spare branch over 750 um under the carry queue. A gate with a single group within 30 um of it drives that leaf itself. The root trees are built from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 in clusters of at most eight sinks within 60 um, and in the partition with trunk buffers at most 600 um apart. In the partition the root trunk runs from the clk_core pin on the spine side across the logic region to the gates and to the clock pins of the four SRAMs in the column, which the tree clocks earlier by their own internal clock delay. At the top the clk_core trunk runs along the spine from the west pin to the gates, the top's free registers and the four partitions' clock pins, whose registers the partitions' timing views place about 1.6 ns behind the pin at the slow corner, and the clk_rdo trunk serves only the east end, from an sg13g2_buf_16 beside the east pin. Every trunk net of both levels, that is every clock net that drives a buffer, a gate or a partition's clock pin, carries the rule ``clock_double_spacing``, twice each layer's spacing. The leaf nets to the registers carry none, and no trunk net is left out.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +208,18 @@ A gate's sinks are split into groups of at most eight, none wider than 80 um. Ea
      - a leaf carries at most 8 clock pins of 2.75 fF and the wire of its group, about 50 fF, into which the cell rises in about 103 ps at the slow corner and 68 ps at the typical one, inside the 150 ps limit at the registers' clock pins
    * - sg13g2_buf_8 beside the gate
      - the gate cell (sg13g2_slgcp_1) rises in about 105 ps into 23 fF and 167 ps into 39 fF at the typical corner, so it drives only the 8 fF input of this buffer and a short wire; the buffer drives up to 8 leaves of 3.5 fF and their wires, about 110 fF, in about 100 ps at the slow corner
+   * - gates among their sinks
+     - a gate is a 1x cell, and its branch is the part of the tree that varies most with placement; placed by its enable logic, the capture and sum gates set the partition's skew of 0.61 ns, and the readout output register's gates raised clk_rdo's insertion delay by 0.2 ns
+   * - double spacing on every trunk net
+     - halves the coupling into the nets that carry each clock to many registers; judged at global route, by overflow and by hold at the fast corner, before it was kept
+   * - sg13g2_buf_16 beside the gate and as branch buffer at the top
+     - with sg13g2_buf_8 the spare branch of the readout output register took two 650 um stages under the carry queue, and clk_rdo reached its registers 0.117 ns later than in release 1.0 at slow; the clk_core spread fell from 0.255 to 0.158 ns with it
+   * - sg13g2_buf_16 beside the clk_rdo pin
+     - the readout registers lie up to 1 mm west of the pin and the builder puts its root among them, so without it the pin's own driver ran 690 um of wire, and clk_rdo reached its registers 0.2 ns later than in release 1.0
+   * - partition trunk buffers at most 600 um apart
+     - unbounded, the builder ran a buf_8 into 980 um of trunk, whose edge broke the clock-path transition limit; at 300 um the trunk took two more levels, whose derated delay cost 0.33 ns of setup slack
+   * - partition tree buffers whose loads see over 0.16 ns made sg13g2_buf_16
+     - sign-off's parasitics read a 609 um trunk net 15% slower than the flow's estimate, 0.234 ns at slow on the flat design; three buffers are sized up, and the flat design then reads at most 0.193 ns
    * - root cells up to sg13g2_buf_8
      - the root trees reach the gates, the free registers and the macros, whose loads a buf_8 drives within the slew limit; with sg13g2_buf_16 in the list the partition took 0.2 mW more and its setup slack was 0.22 ns lower
    * - scan chains stitched again by clock net
@@ -588,6 +602,34 @@ Port budgets
      - each way
 
 The 5.2 ns at the event port is the 65% of the cycle that the sorter's merge tree takes. The budgets count from the mean clock arrival at the top's registers, as the limits define them. The chip balances its clock to that mean, so the block publishes its insertion delay in the integration notes. The S0 flops and the evt_ready flop are placed at the west pins and kept within the skew bound of the sign-off clock check around the mean.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Every pin of both levels is held to a transition of at most 1.0 ns, and every pin of the clock trees to 0.22 ns, in both modes and at every corner. Both limits stand in the constraints (``set_max_transition``), so the flow repairs to them and sign-off's electrical check holds each level to them. Without them only the Liberty's default of 2.507 ns, the end of its tables, applied, and release 1.1 had 639 pins of the partition and 379 of the top over 1.0 ns at the slow corner. Release 1.2 has none over 1.0 ns at any corner, and 226 pins of the partition and 177 of the top over 0.64 ns at slow (``make slew-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Limit
+     - Arithmetic at the slow corner
+     - Value
+   * - data pins
+     - sg13g2_nand2_1 into 23 fF falls in 0.466 ns after a 0.64 ns input edge and in 0.560 ns after a 1.0 ns one; the setup time of sg13g2_dfrbp_1 grows from 0.44 to 0.54 ns over the same step
+     - 1.0 ns
+   * - clock-tree pins
+     - slow clock edges are about 1.53 times the typical ones (sg13g2_buf_4 into 50 fF: 0.1025 against 0.0671 ns), so 0.22 x 0.67 = 0.147 ns keeps a register clock pin inside sign-off's 150 ps at typical
+     - 0.22 ns
+   * - clk_core at a partition's pin
+     - the most that the top's tree may deliver, so that the partition's trunk behind the pin stays under 0.22 ns, which the flat check reads with the real edge; the top gives 0.073 ns
+     - 0.15 ns
+
+The kit's delay tables have points at 0.641 and 1.263 ns of input transition, and its setup and hold tables at 0.516 and 1.263 ns, so the data limit does not keep paths on table points. It bounds the part of delay, setup and hold that grows with the transition: from 0.64 to 1.0 ns a 1x gate gains about 0.09 ns of delay and a flop about 0.09 ns of setup, which a path with one slow pin covers from its margin, and beyond 1.0 ns both keep growing at that rate. A slow edge also keeps both transistors of the next stage on for longer, which costs short-circuit power, and widens the window in which a coupled neighbour can move it. A limit of 0.64 ns was tried on the partition (run record Transition limits and clock nets) and cost 0.48 ns of setup slack at the ECO stage, so the limit stays at 1.0 ns.
+
+A limit of 0.3 ns on the clock trees at slow would pass a register clock pin that fails 150 ps at typical, hence 0.22 ns. ``make check-clock-slew`` reads every pin of the clock trees, buffers, gates, register and SRAM clock pins, at every corner and mode on both levels and on the flat design, and fails ``make signoff`` where one is over its limit, where a register or SRAM clock pin is over 150 ps at typical, or where the edge at a partition's clk_core pin is over 0.15 ns at slow.
+
+The partition's constraints cannot state the 0.15 ns at clk_core. Sign-off holds every input, clock ports included, to a driving cell of the sg13g2_buf_4 that the specification gives the ports, and in the timer a driving cell hides an input transition, so clk_core keeps that driving cell, which gives 0.099 ns at the first buffer of the partition's tree at slow. The item stays open in ``signoff/pending``, and ``make check-clock-slew`` stands in for it: on the flat design it reads the top's real edge at each partition pin and every clock-tree pin of the partition behind it.
 
 SRAM reads
 ~~~~~~~~~~

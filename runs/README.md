@@ -33,6 +33,19 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 27 | shg_top | 7409682 | GDS with decaps, whole sign-off with --record, SIGNOFF PASS (51.645 mW) | +0.651 | 0 | +0.150 | 0 | 0 | 10,062 | 205,813 |
 | 28 | shg_partition | b7bb887 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.473 | 0 | +0.115 | 0 | 0 | 32,012 | 524,004 |
 | 29 | shg_top | b7bb887 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.651 | 0 | +0.150 | 0 | 0 | 10,062 | 205,813 |
+| 30 | shg_partition | f9e96c7 with the 1.0 ns and 0.22 ns limits and the spacing rule | GDS; the flow's ECO timing left 166 pins over 1.0 ns, repair chains pulled into the channels | +0.467 | 0 | +0.085 | 0 | 0 | 32,925 | 532,737 |
+| 31 | shg_partition | run 30 with repair buffers kept out of the channels at every stage, four variants | global route, overflow into channel B, 434 to 810 nets across 284 tracks | | | | yes | | | |
+| 32 | shg_partition | run 30 with the channel rule after routing only and a 0.64 ns limit | GDS; the flow's ECO timing, 8 pins over 0.64 ns | +0.196 | 0 | +0.073 | 0 | 0 | 34,134 | 542,219 |
+| 33 | shg_partition | run 32 at 1.0 ns, with trunk buffers 300 um apart | GDS, sign-off sdc, electrical, clocks and slack groups: FAIL on 2 pins over 1.0 ns and on a buf_1 driving cell at clk_core | +0.140 | 0 | +0.072 | 0 | 0 | 32,838 | 531,249 |
+| 34 | shg_partition | run 33 with buffers 600 um apart and the buf_4 at clk_core | GDS, the same groups: FAIL on 9 reset pins at 1.017 ns behind a tie cell's inverter tree | +0.743 | 0 | +0.073 | 0 | 0 | 33,092 | 533,446 |
+| 35 | shg_partition | run 34 with a tie cell for each load | GDS, the same groups: FAIL on 1 pin at 1.032 ns | +0.751 | 0 | +0.052 | 0 | 0 | 35,817 | 554,348 |
+| 36 | shg_top | f9e96c7 with the limits, the spacing rule and the gates among their sinks, on release 1.1's partition | GDS; clk_rdo's mean arrival 0.972, 0.596 and 0.384 ns at slow, typical and fast in make clock-report | +0.485 | 0 | +0.132 | 0 | 0 | 10,733 | |
+| 37 | shg_top | fdaee5c with a buf_16 beside the clk_rdo pin, on the partition of 5adc6bd | GDS; clk_rdo's mean arrival 0.966, 0.600 and 0.396 ns, against 1.148, 0.699 and 0.442 without the buffer | +0.405 | 0 | +0.114 | 0 | 0 | | |
+| 38 | shg_partition | 5adc6bd | GDS, whole sign-off with --record, SIGNOFF PASS (9.958 mW); the flat clock check then read 0.234 ns on one trunk net | +0.752 | 0 | +0.053 | 0 | 0 | 35,836 | 554,541 |
+| 39 | shg_top | 5adc6bd | GDS, whole sign-off with --record, SIGNOFF PASS (51.355 mW) | +0.467 | 0 | +0.130 | 0 | 0 | | |
+| 40 | shg_partition | d639508 | GDS, whole sign-off with --record, SIGNOFF PASS (10.009 mW) | +0.749 | 0 | +0.069 | 0 | 0 | 35,863 | 554,404 |
+| 41 | shg_top | d639508 | GDS, whole sign-off with --record, SIGNOFF PASS (51.377 mW); clk_rdo 0.117 ns over release 1.0 at slow | +0.593 | 0 | +0.141 | 0 | 0 | | |
+| 42 | shg_top | a14459f | GDS, whole sign-off with --record, SIGNOFF PASS (51.412 mW) | +0.580 | 0 | +0.141 | 0 | 0 | 12,401 | 222,103 |
 
 Runs 4, 5, 7 to 12 and 15 to 29 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
@@ -50,3 +63,4 @@ Records of the runs that decided something:
 - [clock_trees_power.rst](clock_trees_power.rst): power at the full event rate, what built the clock trees, the gated branches built from their sinks, the gating in the RTL, and release 1.1 against release 1.0 (runs 19 to 27)
 - [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
 - [release_1.1.rst](release_1.1.rst): the release run of release 1.1 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 28 and 29)
+- [transition_limits.rst](transition_limits.rst): transition limits in the constraints, the long nets and what caused them, the earlier 0.75 ns trial, the spacing rule on the clock trunks, the clock gates among their sinks, and release 1.2 against release 1.1 (runs 30 to 42)
