@@ -8,7 +8,7 @@ Release 1.2. Both levels pass the whole sign-off, `shg_partition` and then `shg_
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 40 and 42 of [runs/](runs/README.md) at commit a14459f (run record Transition limits and clock nets). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the release run of `make signoff` on a clean checkout of d2d2082 (run record Release 1.2), which rebuilt both levels and reproduced the whole sign-off runs 40 and 42 of [runs/](runs/README.md). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
@@ -89,7 +89,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 ## Release 1.2
 
-The figures above are those of the whole sign-off runs 40 and 42 on the layouts of commit a14459f (run record Transition limits and clock nets). Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
+The figures above are those of the release run at commit d2d2082 (run record Release 1.2), which reproduced the whole sign-off runs 40 and 42 byte for byte (run record Transition limits and clock nets). Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
 
 - Limits, in the func and shift constraints of both levels and derived in the specification (section Transition limits), with the figures of release 1.1 and 1.2 at the slow corner:
 
@@ -104,7 +104,8 @@ The figures above are those of the whole sign-off runs 40 and 42 on the layouts 
 - Change in insertion delay against release 1.0, sign-off's mean at slow, typical and fast: `shg_top` clk_rdo +0.027, +0.022 and +0.022 ns, within the 0.05 ns of the target; `shg_top` clk_core -0.425, -0.303 and -0.234 ns, because the top's gated branches are now built from sg13g2_buf_16 and the builder balances the free registers to them; `shg_partition` clk_core -0.178, -0.152 and -0.131 ns. The integration notes give them per corner as a change in port timing.
 - Skew: the partition's falls from 0.612 to 0.337 ns, set by bank 0's read-gated `read_counts` against a free register behind a trunk buffer made sg13g2_buf_16; the top's stays at 0.175 ns, set by the record FIFO's gated rows against the lane map's free registers, which share a 1,675 um trunk net (run record Transition limits and clock nets).
 - Power against the goals: `shg_partition` 10.01 mW against 12.5 mW, `shg_top` 51.41 mW against 61.0 mW with the four partitions.
-- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 29 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 30 checks), both with `--record`, and every own check of `make signoff`. `make check-views` puts the standalone SDC within 13 ps of sign-off at the partition and 33 ps at the top.
+- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the lock, the power goals and the renewed record of `runs/signoff.csv` included, in the release run of `make signoff` (22 steps passed, none failed, the floorplan step open on its row). `make check-views` puts the standalone SDC within 13 ps of sign-off at the partition and 33 ps at the top.
+- Release bars: `signoff run --release` at both levels, SIGNOFF PASS with 30 and 31 checks (run record Release 1.2). At this size it leaves out the kit's extra DRC rules, which the whole runs of the release run ran clean.
 - Review findings of this release, each with its fix and covering check in the review table (R24 to R28).
 - Open, row by row in `signoff/pending`:
   - `floorplan_top_utilization`: the top starts at 58.5% against 64%, as in release 1.1.
