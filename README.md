@@ -110,7 +110,7 @@ The figures above are those of the release run at commit d2d2082 (run record Rel
 - Open, row by row in `signoff/pending`:
   - `floorplan_top_utilization`: the top starts at 58.5% against 64%, as in release 1.1.
   - `partition_clock_input_transition`: the partition's constraints cannot give clk_core the 0.15 ns input transition that the top delivers, because sign-off holds every input to the specification's sg13g2_buf_4 driving cell, which hides an input transition in the timer. `make check-clock-slew` measures the top's edge at each partition pin (0.073 ns) and the partition's clock tree behind it on the flat design in its place.
-- Not met: the top's register spread was not reduced (0.175 ns, as in release 1.1).
+- Not met: the top's register spread was not reduced (0.175 ns, as in release 1.1). Bounding the tree builder's skew to 0.08 ns gave 0.158 ns but raised clk_rdo's insertion delay by 0.13 ns and cost 0.17 ns of setup slack (run 45), so it was not taken.
 - Not checked: the inside of the kit's SRAMs (black boxes in DRC and LVS), the layer density, which is left to the chip's fill, and glitch power.
 
 ## Release 1.1

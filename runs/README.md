@@ -48,6 +48,7 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 42 | shg_top | a14459f | GDS, whole sign-off with --record, SIGNOFF PASS (51.412 mW) | +0.580 | 0 | +0.141 | 0 | 0 | 12,401 | 222,103 |
 | 43 | shg_partition | d2d2082 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.749 | 0 | +0.069 | 0 | 0 | 35,863 | 554,404 |
 | 44 | shg_top | d2d2082 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.580 | 0 | +0.141 | 0 | 0 | 12,401 | 222,103 |
+| 45 | shg_top | c3ba29d with -max_skew 0.08 on the tree builder | GDS, sign-off clocks and slack groups: skew 0.158 ns, clk_rdo 1.095 ns at slow; not taken | +0.415 | 0 | +0.097 | 0 | 0 | | |
 
 Runs 4, 5, 7 to 12 and 15 to 29 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
@@ -65,5 +66,5 @@ Records of the runs that decided something:
 - [clock_trees_power.rst](clock_trees_power.rst): power at the full event rate, what built the clock trees, the gated branches built from their sinks, the gating in the RTL, and release 1.1 against release 1.0 (runs 19 to 27)
 - [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
 - [release_1.1.rst](release_1.1.rst): the release run of release 1.1 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 28 and 29)
-- [transition_limits.rst](transition_limits.rst): transition limits in the constraints, the long nets and what caused them, the earlier 0.75 ns trial, the spacing rule on the clock trunks, the clock gates among their sinks, and release 1.2 against release 1.1 (runs 30 to 42)
+- [transition_limits.rst](transition_limits.rst): transition limits in the constraints, the long nets and what caused them, the earlier 0.75 ns trial, the spacing rule on the clock trunks, the clock gates among their sinks, and release 1.2 against release 1.1 (runs 30 to 42 and 45)
 - [release_1.2.rst](release_1.2.rst): the release run of release 1.2 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 43 and 44)
