@@ -219,3 +219,186 @@ proc size_clock_trunk {master limit} {
   }
   return $sized
 }
+
+# arrival of the rising clock at a pin at one corner, the latest of early and late
+proc late_rise_arrival {pin corner} {
+  sta::with_output_to_variable text {
+    report_arrival -scene $corner -digits 4 $pin
+  }
+  if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [expr {max($early, $late)}]
+}
+
+# leaf nets of a clock, each with the latest arrival at its register clock pins;
+# the clock pins of blocks and memories are left out
+proc clock_leaf_arrivals {clock corner} {
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [late_rise_arrival $pin $corner]
+    if {$arrival ne ""} {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+    }
+  }
+  return [dict map {net arrivals} $leaves {tcl::mathfunc::max {*}$arrivals}]
+}
+
+# a net that drives register clock pins alone
+proc register_leaf_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ([[[$pin getInst] getMaster] isBlock] || [tree_cell_master [[[$pin getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_cell_master {name} {
+  return [regexp {^sg13g2_(buf|inv|lgcp|slgcp)} $name]
+}
+
+# least setup slack at the corner of the paths that start at the registers on a net
+proc launch_slack {net} {
+  set least 1e30
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    foreach output [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack]} {
+        set least [expr {min($least, $slack)}]
+      }
+    }
+  }
+  return $least
+}
+
+# Leaf nets of the given clocks that the clock reaches at least threshold (ns) before
+# the latest leaf of its clock at the given corner: those that a buffer can delay,
+# driven by a buffer and with register clock pins alone, whose registers start no
+# path with less setup slack than reserve (ns), since a later edge takes that much
+# from them. Each leaf at least threshold early goes to report, with what was done.
+proc early_clock_leaves {block clocks corner threshold reserve report} {
+  set early {}
+  foreach clock $clocks {
+    set leaves [clock_leaf_arrivals $clock $corner]
+    set target [tcl::mathfunc::max {*}[dict values $leaves]]
+    dict for {name arrival} $leaves {
+      if {$target - $arrival < $threshold} {
+        continue
+      }
+      set net [$block findNet $name]
+      set driver [net_driver $net]
+      set master [expr {$driver eq "" ? "-" : [[$driver getMaster] getName]}]
+      set slack [launch_slack $net]
+      if {![regexp {^sg13g2_buf_} $master]} {
+        set verdict "kept: not driven by a buffer"
+      } elseif {![register_leaf_net $net]} {
+        set verdict "kept: drives more than registers"
+      } elseif {$slack < $reserve} {
+        set verdict "kept: launch slack under the reserve"
+      } else {
+        set verdict delayed
+        lappend early $name
+      }
+      puts $report [format "leaf %s clock %s arrival %.4f early_by %.4f driver %s launch_slack %s %s" $name $clock $arrival \
+        [expr {$target - $arrival}] $master [expr {$slack >= 1e29 ? "none" : [format %.4f $slack]}] $verdict]
+    }
+  }
+  return $early
+}
+
+# worst transition at the loads of the net that drives a cell's input
+proc input_net_slew {inst} {
+  set worst 0.0
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      foreach load [get_pins -of_objects [get_nets [[$pin getNet] getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Leaf nets of the given clocks whose registers the clock reaches within window (ns)
+# of the clock's latest leaf, at the given corner, get a driver one size larger, in
+# up to the given rounds, each judged again on the same wires. A larger driver
+# keeps the net and its wires, so the parasitics read from extraction stay valid.
+# A driver whose larger input would slow the edge on the net before it past
+# slew_limit (ns) keeps its size.
+proc speed_late_clock_leaves {block clocks corner window rounds slew_limit} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach clock $clocks {
+      set leaves [clock_leaf_arrivals $clock $corner]
+      set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+      dict for {name arrival} $leaves {
+        if {$latest - $arrival > $window} {
+          continue
+        }
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![register_leaf_net $net]} {
+          continue
+        }
+        set size [lsearch $sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} {
+          continue
+        }
+        replace_cell [$driver getName] [lindex $sizes [expr {$size + 1}]]
+        if {[input_net_slew $driver] > $slew_limit} {
+          replace_cell [$driver getName] [lindex $sizes $size]
+          continue
+        }
+        incr changed
+      }
+    }
+    incr sized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $sized
+}
+
+# Each named leaf net gets a buffer of its driver's cell between the driver and the
+# registers, placed at the driver, which adds about 0.10 to 0.14 ns at the slow
+# corner. The net from the driver to the new buffer is a trunk net, and gets the
+# given spacing rule where one is given.
+proc delay_clock_leaves {block names {rule {}}} {
+  foreach name $names {
+    set driver [net_driver [$block findNet $name]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -net $name \
+      -buffer_name clkdelay -net_name clkdelay_net]]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      $net setSigType CLOCK
+      if {$rule ne "" && [$pin isInputSignal] && [$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr $rule -net [$net getName]
+      }
+    }
+  }
+  return [llength $names]
+}

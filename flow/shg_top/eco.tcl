@@ -28,14 +28,14 @@ read_constraints {dict for {corner file} $spefs {read_spef -corner $corner $file
 set before [eco_items]
 append_violators $out/eco_violators.rpt before
 set changes [dict create added {} resized {} moved {} removed {}]
-set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0]
+set figures [dict create nets_rerouted 0 router_violations 0 antenna_violations 0 clock_leaves_sized 0 clock_leaves_delayed 0]
 
 # Sign-off's extraction read a pin 3% slower than this stage's slow corner, so the
 # transitions are repaired with their margin whenever a data pin lies within a tenth
 # of its limit, violation or not.
 set slew_near [data_slew_near $out/slew_margin.rpt 0.1]
 
-if {[eco_item_count $before] == 0 && !$slew_near} {
+if {[eco_item_count $before] == 0 && !$slew_near && $clock_balance_threshold <= 0} {
   write_stage $out
   set after $before
 } else {
@@ -44,18 +44,32 @@ if {[eco_item_count $before] == 0 && !$slew_near} {
   set unwired [unwired_nets $block]
   global_route -start_incremental
 
+  # The routed clock's latest leaves get larger drivers, and the leaves that it then
+  # reaches at least the threshold before the latest leaf of their clock, at the slow
+  # corner, are delayed by a buffer each, ahead of the repairs, which then see the
+  # setup and hold that the new edges give.
+  set early_leaves {}
+  if {$clock_balance_threshold > 0} {
+    dict set figures clock_leaves_sized [speed_late_clock_leaves $block $clock_balance_clocks slow $clock_balance_window $clock_balance_rounds \
+      $clock_balance_slew]
+    set report [open $out/clock_balance.rpt w]
+    set early_leaves [early_clock_leaves $block $clock_balance_clocks slow $clock_balance_threshold $clock_balance_reserve $report]
+    close $report
+  }
+  dict set figures clock_leaves_delayed [delay_clock_leaves $block $early_leaves clock_double_spacing]
+
   # repairs
   # pin swaps, clones and removed buffers would rewire cells that keep their place,
   # so the repairs only insert and resize
   if {[eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   }
-  if {[eco_item_count $before setup] > 0} {
+  if {[eco_item_count $before setup] > 0 || [llength $early_leaves]} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
   # a driver sized up for its transition can speed a path into a hold miss, so hold
   # is repaired after any transition repair too
-  if {[eco_item_count $before hold] > 0 || [eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near} {
+  if {[eco_item_count $before hold] > 0 || [eco_item_count $before {slew capacitance fanout}] > 0 || $slew_near || [llength $early_leaves]} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
   }
   place_changed_cells $block $snapshot

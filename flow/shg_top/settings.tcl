@@ -37,6 +37,21 @@ set clock_branch_buffer sg13g2_buf_16
 set clock_gated_span 80
 set clock_gate_reach 30
 set clock_gate_pull 100
+
+# clock leaves evened out on the routed design in the ECO stage, those of clk_core
+# alone, since clk_rdo's insertion delay is held to release 1.0's: a leaf that the
+# clock reaches at least the threshold (ns) before the latest leaf is delayed by a
+# buffer (which adds 0.10 to 0.14 ns), unless its registers start a path with less
+# setup slack than the reserve (ns); leaves within the window (ns) of the latest get
+# a larger driver, in up to the given rounds, where the edge before it stays within
+# the given transition (ns), a tenth under the clock-path limit
+set clock_balance_clocks {clk_core}
+set clock_balance_threshold 0.11
+set clock_balance_reserve 0.7
+set clock_balance_window 0.03
+set clock_balance_rounds 3
+set clock_balance_slew 0.20
+
 set hold_margin 0.15
 set clock_spacing_exceptions {}
 
