@@ -118,22 +118,22 @@ Releases 1.1 and 1.2 built the clock trees anew, so the insertion delay moved ag
      - slow
      - 2.803
      - 2.816
-     - 2.378
-     - -0.425
+     - 2.407
+     - -0.396
    * - clk_core
      - ``shg_top``
      - typ
      - 1.773
      - 1.745
-     - 1.470
-     - -0.303
+     - 1.488
+     - -0.285
    * - clk_core
      - ``shg_top``
      - fast
      - 1.196
      - 1.144
-     - 0.962
-     - -0.234
+     - 0.974
+     - -0.222
    * - clk_rdo
      - ``shg_top``
      - slow
@@ -177,7 +177,7 @@ Releases 1.1 and 1.2 built the clock trees anew, so the insertion delay moved ag
      - 0.648
      - -0.131
 
-The partition's insertion delay is the budget that the top's tree balances, and the top's views take the new one. clk_rdo is back within 0.03 ns of release 1.0 at every corner: release 1.1 had placed the readout output register's gates at the carry queue's west end, 730 um from their flops, and release 1.2 places every gate among its sinks and drives the clk_rdo tree from an sg13g2_buf_16 beside its pin. clk_core at the top arrives 0.43 ns earlier at slow than in release 1.0, because its gated branches are built from sg13g2_buf_16 and the tree builder balances the free registers to those faster branches.
+The partition's insertion delay is the budget that the top's tree balances, and the top's views take the new one. clk_rdo is back within 0.03 ns of release 1.0 at every corner: release 1.1 had placed the readout output register's gates at the carry queue's west end, 730 um from their flops, and release 1.2 places every gate among its sinks and drives the clk_rdo tree from an sg13g2_buf_16 beside its pin. clk_core at the top arrives 0.40 ns earlier at slow than in release 1.0, because its gated branches are built from sg13g2_buf_16 and the tree builder balances the free registers to those faster branches. The leaves that the top's ECO stage delays to even out the spread add 0.029 ns of it back at slow (run record Spread of the top's clock tree).
 
 Resets
 ------
@@ -301,7 +301,7 @@ Hand-off views
 
 ``make check-views`` reads every view back with the tool that would consume it. The router reads each LEF and places the macro once in a design of its own, KLayout reads each GDS and LEF, and the LEF's size, the GDS's extent and the pin count must match the final DEF. The GDS must be the one that the level's last sign-off judged. The timer (OpenSTA) then reads each mode's SDC with only the hand-off netlist, the SPEF of a corner and the cells' Liberty and, at the top, the partition's, and the worst setup and hold slack must lie within 2% of the period of the sign-off figure at every mode and corner. For this comparison it reads the copy of the cell Liberty that sign-off reads, the platform's. It times every mode and corner once more with the kit's newer copy, which the layout flow reads and which has pin capacitance ranges, and there no slack may be negative. A missing view, a read error or a line that cannot be parsed fails the check, and ``make check-views-selftest`` shows it failing on the cases in ``tests/cases/views``.
 
-The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode, with sign-off's copy of the cell Liberty and with the kit's. With sign-off's copy the standalone slack lies within 33 ps of sign-off's, against the tolerance of 160 ps, and the kit's copy takes at most another 54 ps. The difference comes from the router's extraction, which gives a few percent more wire capacitance than the sign-off command's. In release 1.1 the partition's gap was 90 ps and the kit's copy took another 114 ps, most of both on a slow setup path whose long nets switched in over 1 ns; under the transition limit the partition's gap is 4 ps at that corner. In scan shift the three agree within 23 ps.
+The table below gives the standalone slack that ``make check-views`` measured on the views of the layouts in the sign-off figures above, in the functional mode, with sign-off's copy of the cell Liberty and with the kit's. With sign-off's copy the standalone slack lies within 46 ps of sign-off's, against the tolerance of 160 ps, and the kit's copy takes at most another 55 ps. The difference comes from the router's extraction, which gives a few percent more wire capacitance than the sign-off command's. In release 1.1 the partition's gap was 90 ps and the kit's copy took another 114 ps, most of both on a slow setup path whose long nets switched in over 1 ns; under the transition limit the partition's gap is 4 ps at that corner. In scan shift the three agree within 33 ps.
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +341,28 @@ The table below gives the standalone slack that ``make check-views`` measured on
      - 0.059
    * - shg_top
      - slow
-     - 0.580
-     - 0.547
-     - 0.493
-     - 0.447
-     - 0.456
-     - 0.430
+     - 0.529
+     - 0.483
+     - 0.428
+     - 0.386
+     - 0.391
+     - 0.358
    * - shg_top
      - typ
-     - 1.344
-     - 1.340
-     - 1.293
-     - 0.247
-     - 0.252
-     - 0.240
+     - 1.327
+     - 1.304
+     - 1.263
+     - 0.227
+     - 0.229
+     - 0.200
    * - shg_top
      - fast
-     - 1.763
-     - 1.761
-     - 1.730
-     - 0.141
-     - 0.143
-     - 0.134
+     - 1.751
+     - 1.749
+     - 1.718
+     - 0.124
+     - 0.124
+     - 0.104
 
 The views rest on the IHP SRAM models of the kit. The sky130 build is a synthesized reference only, and it has no hand-off views.
 

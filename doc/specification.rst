@@ -222,8 +222,12 @@ A gate's sinks are split into groups of at most eight, none wider than 80 um. Ea
      - sign-off's parasitics read a 609 um trunk net 15% slower than the flow's estimate, 0.234 ns at slow on the flat design; three buffers are sized up, and the flat design then reads at most 0.193 ns
    * - root cells up to sg13g2_buf_8
      - the root trees reach the gates, the free registers and the macros, whose loads a buf_8 drives within the slew limit; with sg13g2_buf_16 in the list the partition took 0.2 mW more and its setup slack was 0.22 ns lower
+   * - top clk_core leaves evened out in the ECO stage, 0.11 ns and 0.03 ns
+     - the builder balances gated against free branches coarsely, and its own figure counts the partitions' shortest internal clock paths, so it cannot see the registers' spread; a buffer adds 0.10 to 0.14 ns, which sets the threshold, and delays decided before routing moved with what routing added (runs 47 to 50)
    * - scan chains stitched again by clock net
      - after the tree, each chain keeps its flops and its last flop and takes the flops of one clock net one after another, so that a chain crosses between branches as seldom as it can and hold repair on scan paths stays small
+
+At the top the ECO stage then evens out clk_core's leaves on the routed design and its extraction at the slow corner. Each leaf net that the clock reaches within 0.03 ns of the latest leaf gets a driver one size larger, up to three times, unless the larger input would slow the edge on the net before it past 0.20 ns. Each leaf that the clock reaches at least 0.11 ns before the latest leaf then gets a buffer of its driver's cell between the driver and its registers, which adds 0.10 to 0.14 ns, unless its registers start a path with less than 0.7 ns of setup slack. Setup and hold are repaired over the new edges before the changed nets are routed again. clk_rdo is left as built, since its insertion delay is held to release 1.0's. This took the top's spread from 0.175 to 0.145 ns at the slow corner (run record Spread of the top's clock tree).
 
 The tree builder had built the branches behind the gates itself. In the partition it balanced almost every gated sink on its own, with 302 leaf buffers that each drove a single flop up to 400 um away, and gave 1,559 clock buffers for 4,180 flops. The run record Clock trees and power compares both trees.
 

@@ -198,6 +198,6 @@ Sign-off's skew is set by these registers at the slow corner:
 - ``shg_partition``, 0.337 ns: ``g_bank[0].u_controller.read_counts[27]`` at 1.710 ns, behind bank 0's read gate, which stands in the logic region because its sinks do not all lie in one channel, and whose branch runs through two buf_8 stages of about 700 um each; ``g_bank[2].u_controller.sum_dump`` at 1.373 ns, a free register behind one of the three trunk buffers made sg13g2_buf_16. Before that sizing the spread was 0.204 ns in the flow's estimate.
 - ``shg_top``, 0.175 ns on clk_core: ``g_record[3].u_fifo.g_row[4].data[6]`` at 2.472 ns, behind its row gate at x = 1,857 um, and ``g_lane[1].u_map.s2_sector[1]`` at 2.297 ns near x = 690 um. Both share the trunk up to clkbuf_6_0_0_clk_core, a buf_8 that drives 1,675 um of wire along the spine to both branches. The top's figure is no smaller than release 1.1's. clk_rdo spreads over 0.127 ns, between ``u_output.rdo_data[12]`` and ``u_output.spare_data[53]``.
 
-No offset between registers is deliberate at either level. One attempt at the top's spread was made after the release run, on its layouts: ``-max_skew 0.08`` on the top's tree builder (run 45) brought sign-off's figure only to 0.158 ns, raised clk_rdo's insertion delay to 1.095 ns at slow, 0.159 ns over release 1.0's, and cost 0.165 ns of setup slack, so it was not taken.
+No offset between registers is deliberate at either level. One attempt at the top's spread was made after the release run, on its layouts: ``-max_skew 0.08`` on the top's tree builder (run 45) brought sign-off's figure only to 0.158 ns, raised clk_rdo's insertion delay to 1.095 ns at slow, 0.159 ns over release 1.0's, and cost 0.165 ns of setup slack, so it was not taken. The run record Spread of the top's clock tree gives the causes, the later attempts and the step that the ECO stage now takes, which brought the top's figure to 0.145 ns (runs 46 to 62).
 
-Not done or not checked: the data limit was not lowered below 1.0 ns after the 0.64 ns trial; the partition's constraints cannot state the 0.15 ns at clk_core (``signoff/pending``); the top's clk_core spread was not reduced, and only one attempt at it was made.
+Not done or not checked: the data limit was not lowered below 1.0 ns after the 0.64 ns trial; the partition's constraints cannot state the 0.15 ns at clk_core (``signoff/pending``).

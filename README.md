@@ -4,43 +4,44 @@ Martigues-SHG is the sinogram histogrammer of a PET acquisition chip, ported fro
 
 ![Top level, routed, with the four partitions and the spine](doc/pictures/shg_top.png)
 
-Release 1.2. Both levels pass the whole sign-off, `shg_partition` and then `shg_top`, each ending in SIGNOFF PASS, with every data pin held to 1.0 ns of transition and every clock-tree pin to 0.22 ns. Power is counted at the full event rate, over the testbench's window of two events per cycle, and meets its goals: 10.01 mW in each partition against 12.5 mW, and 51.41 mW for the whole block against 61.0 mW. Two items stay open: the top's start utilization, which the sign-off command does not measure, and the 0.15 ns input transition at the partition's clock pin, which its constraints cannot state under the sign-off command's rules. Every other own check passes. The section Release 1.2 lists what is closed and open.
+Release 1.2. Both levels pass the whole sign-off, `shg_partition` and then `shg_top`, each ending in SIGNOFF PASS, with every data pin held to 1.0 ns of transition and every clock-tree pin to 0.22 ns. Power is counted at the full event rate, over the testbench's window of two events per cycle, and meets its goals: 10.01 mW in each partition against 12.5 mW, and 51.62 mW for the whole block against 61.0 mW. The top's ECO stage evens out the leaves of its clk_core tree on the routed design, which took the top's register clock spread from 0.175 to 0.145 ns. Two items stay open: the top's start utilization, which the sign-off command does not measure, and the 0.15 ns input transition at the partition's clock pin, which its constraints cannot state under the sign-off command's rules (tried again with sign-off 1.6d). Every other own check passes. The section Release 1.2 lists what is closed and open.
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on a clean checkout of d2d2082 (run record Release 1.2), which rebuilt both levels and reproduced the whole sign-off runs 40 and 42 of [runs/](runs/README.md). Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the whole sign-off runs 40 (`shg_partition`) and 62 (`shg_top`) of [runs/](runs/README.md), on the layouts that commit 37c2ef3 builds; the partition's layout is byte for byte that of release 1.2's first release run at d2d2082. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
-| core clock, setup | 125 MHz (8.0 ns) | +0.749 ns | +0.580 ns | sign-off slack, both modes, all corners |
+| core clock, setup | 125 MHz (8.0 ns) | +0.749 ns | +0.529 ns | sign-off slack, both modes, all corners |
 | readout clock, setup | 100 MHz (10.0 ns) | | in the top's slack above | sign-off slack |
-| scan shift | 25 MHz (40 ns) | +16.923 ns | +6.908 ns | sign-off slack, mode shift |
-| hold | 50 ps uncertainty, fast corner | +0.069 ns | +0.141 ns | sign-off slack |
+| scan shift | 25 MHz (40 ns) | +16.923 ns | +6.907 ns | sign-off slack, mode shift |
+| hold | 50 ps uncertainty, fast corner | +0.069 ns | +0.124 ns | sign-off slack |
 | event port | 5.2 ns input and output delay | | met | sign-off sdc and slack |
 | readout port | 4.5 ns input and output delay | | met | sign-off sdc and slack |
 | throughput | 2.0 events per cycle over uniform bins | | 2.000 | testbench run workload |
 | event-to-merge latency | at most 7 cycles | | 6 cycles | make check-latency |
 | record credit round trip | covered by 8 credits | | 5 cycles, no credit stall | make check-credit |
-| flat timing over both levels | no negative slack | | setup +0.528 ns, hold +0.055 ns | make check-flat-timing, on the sign-off netlists and corner parasitics |
+| flat timing over both levels | no negative slack | | setup +0.471 ns, hold +0.055 ns | make check-flat-timing, on the sign-off netlists and corner parasitics |
 | antennas across the partitions' edges | no marker of the kit's rules | | 0 markers on the merged GDS | make check-antenna |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 shape | no TopMetal2 shape | make check-tm2 |
 | outline | about 3:2, inside 7 mm2, at most the die area fixed at RTL freeze | 1511.04 x 930.72 um, 1,406,355 um2 | 3066.24 x 2041.20 um, 1.50, 6,258,809 um2 | floorplan check, sign-off goals |
 | utilization at start | 62% and 64%, within the floorplan check's 2 points | 60.7% | **58.5% (missed)** | floorplan check |
 | channels between partitions | at most 25 um | | 24.96 um | floorplan check |
-| static IR drop | 2% per rail over both levels | 0.045% | 0.062%; 0.101% summed over both levels | sign-off ir, make check-ir-sum |
-| power at the full event rate | at most 12.5 mW and 61.0 mW (goals in the limits) | 10.01 mW | 51.41 mW with the four partitions | sign-off power, workload window; make power-breakdown |
+| static IR drop | 2% per rail over both levels | 0.045% | 0.077%; 0.122% summed over both levels | sign-off ir, make check-ir-sum |
+| power at the full event rate | at most 12.5 mW and 61.0 mW (goals in the limits) | 10.01 mW | 51.62 mW with the four partitions | sign-off power, workload window; make power-breakdown |
 | cells | 55,000 and 36,000 at most | 26,727 | 6,817 | synthesis |
 | DRC and LVS | clean, no waiver | clean | clean, partitions as signed-off blocks | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 86.7%, 90% | sign-off mutants |
 | scan chains | one domain each, at most about 1,000 flops | 6 of 696 to 697 | 3 of 597, 1 of 301 | make check-floorplan, make check-scan-shift |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | standalone slack within 13 ps of sign-off, positive with the kit's cell Liberty | within 33 ps of sign-off, positive with the kit's cell Liberty | make check-views |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | standalone slack within 13 ps of sign-off, positive with the kit's cell Liberty | within 46 ps of sign-off, positive with the kit's cell Liberty | make check-views |
 | sky130 reference | netlist passes the full testbench | | 4 of 4 runs pass | make sim-sky130-netlist |
 | data transition | at most 1.0 ns, every mode and corner | 0.829 ns at slow, 0 pins over | 0.842 ns at slow, 0 pins over | sign-off electrical, make slew-report |
-| clock-tree transition | 0.22 ns at slow, 150 ps at typical at the registers | 0.194 ns, 0.068 ns at the registers | 0.198 ns, 0.083 ns at the registers; 0.211 ns flat | make check-clock-slew |
+| clock-tree transition | 0.22 ns at slow, 150 ps at typical at the registers | 0.194 ns, 0.068 ns at the registers | 0.204 ns, 0.083 ns at the registers; 0.211 ns flat | make check-clock-slew |
 | edge at a partition's clock pin | at most 0.15 ns at slow, set in the partition's constraints | **not set in the constraints (open)** | 0.073 ns delivered | make check-clock-slew, top and flat |
-| spacing rule on trunk clock nets | every non-leaf clock net | 410 of 410 | 150 of 150, no exception | make clock-report |
+| spacing rule on trunk clock nets | every non-leaf clock net | 410 of 410 | 234 of 234, no exception | make clock-report |
 | clk_rdo insertion delay | within 0.05 ns of release 1.0's at each corner | | +0.027, +0.022, +0.022 ns at slow, typ, fast | sign-off clocks, make clock-report |
+| register clock spread | the registers that set it named, each tree's own spread reduced | 0.337 ns (0.612 in release 1.1) | 0.145 ns (0.175 in release 1.1) | sign-off clocks; run records Transition limits and clock nets, Spread of the top's clock tree |
 
 The floorplan check allows 2 points around each start utilization. The partition needs that tolerance, because its width moves in steps that keep the mirrored copies' supply straps aligned with a channel of at most 25 um, and the nearest width to 62% starts it at 60.7% (specification, section Sizes and margins). The top misses even with it: the carry queue, 136.97 um tall like every 256-word two-port macro of the kit, sets the spine's height.
 
@@ -89,7 +90,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 ## Release 1.2
 
-The figures above are those of the release run at commit d2d2082 (run record Release 1.2), which reproduced the whole sign-off runs 40 and 42 byte for byte (run record Transition limits and clock nets). Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
+The figures above are those of runs 40 and 62 on the layouts of commit 37c2ef3. The first release run of release 1.2, at d2d2082 (run record Release 1.2), reproduced runs 40 and 42 byte for byte; the top's ECO stage has since evened out its clock leaves (run record Spread of the top's clock tree). Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
 
 - Limits, in the func and shift constraints of both levels and derived in the specification (section Transition limits), with the figures of release 1.1 and 1.2 at the slow corner:
 
@@ -97,20 +98,19 @@ The figures above are those of the release run at commit d2d2082 (run record Rel
   |---|---|---|---|---|
   | data pins, 1.0 ns | 639 pins over, worst 2.123 ns | none over, worst 0.829 ns | 379 over, worst 1.526 ns | none over, worst 0.842 ns |
   | data pins over 0.64 ns | 1,695 | 226 | 1,924 | 177 |
-  | clock-tree pins, 0.22 ns | 16 over, worst 0.544 ns | none over, worst 0.194 ns | 1 over, worst 0.235 ns | none over, worst 0.198 ns |
+  | clock-tree pins, 0.22 ns | 16 over, worst 0.544 ns | none over, worst 0.194 ns | 1 over, worst 0.235 ns | none over, worst 0.204 ns |
 
   The long nets came from the flow: repair buffers on a net from the logic into a channel were pulled into the channel one after another, which left 1x drivers with runs of about 575 um, and a tie cell's net had grown into an inverter tree that sign-off times and the flow's timer does not. A limit of 0.64 ns cost 0.48 ns of the partition's setup slack and was not taken. The flow now reads the constraints after each stage's parasitics, which also explains the 0.42 ns that an earlier 0.75 ns trial seemed to lose.
-- Clock rule: every trunk net, a clock net that drives a buffer, a gate or a partition's clock pin, carries `clock_double_spacing` (410 nets in the partition, 127 clk_core and 23 clk_rdo nets at the top), with no exception; in release 1.1 only 15 partition nets carried the builder's rule. The readout output register's gates now stand among their flops, so the head gate's branch no longer runs 938 um under the carry queue.
-- Change in insertion delay against release 1.0, sign-off's mean at slow, typical and fast: `shg_top` clk_rdo +0.027, +0.022 and +0.022 ns, within the 0.05 ns of the target; `shg_top` clk_core -0.425, -0.303 and -0.234 ns, because the top's gated branches are now built from sg13g2_buf_16 and the builder balances the free registers to them; `shg_partition` clk_core -0.178, -0.152 and -0.131 ns. The integration notes give them per corner as a change in port timing.
-- Skew: the partition's falls from 0.612 to 0.337 ns, set by bank 0's read-gated `read_counts` against a free register behind a trunk buffer made sg13g2_buf_16; the top's stays at 0.175 ns, set by the record FIFO's gated rows against the lane map's free registers, which share a 1,675 um trunk net (run record Transition limits and clock nets).
-- Power against the goals: `shg_partition` 10.01 mW against 12.5 mW, `shg_top` 51.41 mW against 61.0 mW with the four partitions.
-- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the lock, the power goals and the renewed record of `runs/signoff.csv` included, in the release run of `make signoff` (22 steps passed, none failed, the floorplan step open on its row). `make check-views` puts the standalone SDC within 13 ps of sign-off at the partition and 33 ps at the top.
+- Clock rule: every trunk net, a clock net that drives a buffer, a gate or a partition's clock pin, carries `clock_double_spacing` (410 nets in the partition, 211 clk_core and 23 clk_rdo nets at the top), with no exception; in release 1.1 only 15 partition nets carried the builder's rule. The readout output register's gates now stand among their flops, so the head gate's branch no longer runs 938 um under the carry queue.
+- Change in insertion delay against release 1.0, sign-off's mean at slow, typical and fast: `shg_top` clk_rdo +0.027, +0.022 and +0.022 ns, within the 0.05 ns of the target; `shg_top` clk_core -0.396, -0.285 and -0.222 ns, because the top's gated branches are now built from sg13g2_buf_16 and the builder balances the free registers to them, less the 0.029 ns at slow that the evened-out leaves add; `shg_partition` clk_core -0.178, -0.152 and -0.131 ns. The integration notes give them per corner as a change in port timing.
+- Skew: the partition's falls from 0.612 to 0.337 ns, set by bank 0's read-gated `read_counts` against a free register behind a trunk buffer made sg13g2_buf_16 (run record Transition limits and clock nets). The top's falls from 0.175 to 0.145 ns: its ECO stage, on the routed design and its extraction, gives the latest clk_core leaves larger drivers and delays each leaf at least 0.11 ns early by a buffer, and setup and hold are repaired over the new edges. It is now set by a record FIFO row on a delayed leaf, whose buffer passed the latest leaf by about 0.02 ns, against the frame counter's gated registers, read just under the threshold (run record Spread of the top's clock tree, which also gives the attempts that were not taken).
+- Power against the goals: `shg_partition` 10.01 mW against 12.5 mW, `shg_top` 51.62 mW against 61.0 mW with the four partitions.
+- Signed off: `signoff run signoff/shg_partition.toml` (SIGNOFF PASS, 30 checks) and then `signoff run signoff/shg_top.toml` (SIGNOFF PASS, 31 checks), the lock, the power goals and the renewed record of `runs/signoff.csv` included, in the release run of `make signoff` (22 steps passed, none failed, the floorplan step open on its row). `make check-views` puts the standalone SDC within 13 ps of sign-off at the partition and 46 ps at the top.
 - Release bars: `signoff run --release` at both levels, SIGNOFF PASS with 30 and 31 checks (run record Release 1.2). At this size it leaves out the kit's extra DRC rules, which the whole runs of the release run ran clean.
 - Review findings of this release, each with its fix and covering check in the review table (R24 to R28).
 - Open, row by row in `signoff/pending`:
   - `floorplan_top_utilization`: the top starts at 58.5% against 64%, as in release 1.1.
-  - `partition_clock_input_transition`: the partition's constraints cannot give clk_core the 0.15 ns input transition that the top delivers, because sign-off holds every input to the specification's sg13g2_buf_4 driving cell, which hides an input transition in the timer. `make check-clock-slew` measures the top's edge at each partition pin (0.073 ns) and the partition's clock tree behind it on the flat design in its place.
-- Not met: the top's register spread was not reduced (0.175 ns, as in release 1.1). Bounding the tree builder's skew to 0.08 ns gave 0.158 ns but raised clk_rdo's insertion delay by 0.13 ns and cost 0.17 ns of setup slack (run 45), so it was not taken.
+  - `partition_clock_input_transition`: the partition's constraints cannot give clk_core the 0.15 ns input transition that the top delivers, because sign-off holds every input to the specification's sg13g2_buf_4 driving cell, which hides an input transition in the timer. `make check-clock-slew` measures the top's edge at each partition pin (0.073 ns) and the partition's clock tree behind it on the flat design in its place. Tried again with sign-off 1.6d: an sg13g2_buf_2 driving cell at clk_core, which gives 0.163 ns at slow, with a `[[timing.port]]` entry for it, failed the sdc check, which holds clk_core to the sg13g2_buf_4.
 - Not checked: the inside of the kit's SRAMs (black boxes in DRC and LVS), the layer density, which is left to the chip's fill, and glitch power.
 
 ## Release 1.1

@@ -49,8 +49,25 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 43 | shg_partition | d2d2082 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.749 | 0 | +0.069 | 0 | 0 | 35,863 | 554,404 |
 | 44 | shg_top | d2d2082 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.580 | 0 | +0.141 | 0 | 0 | 12,401 | 222,103 |
 | 45 | shg_top | c3ba29d with -max_skew 0.08 on the tree builder | GDS, sign-off clocks and slack groups: skew 0.158 ns, clk_rdo 1.095 ns at slow; not taken | +0.415 | 0 | +0.097 | 0 | 0 | | |
+| 46 | shg_top | 43583c4 with clk_core's gated branches over groups of up to 160 um | GDS, sign-off clocks, slack and electrical groups: skew 0.179 ns, clk_core 2.531 ns at slow; not taken | +0.528 | 0 | +0.111 | 0 | 0 | | |
+| 47 | shg_top | 43583c4 with leaves early by 0.11 ns delayed after the tree on placement estimates, both clocks | the same groups: skew 0.150 ns, clk_rdo 0.970 ns; not taken | +0.620 | 0 | +0.140 | 0 | 0 | | |
+| 48 | shg_top | as 47 at 0.09 ns | the same groups: skew 0.162 ns, clk_rdo 0.991 ns; not taken | +0.494 | 0 | +0.146 | 0 | 0 | | |
+| 49 | shg_top | as 47 at 0.13 ns | the same groups: skew 0.202 ns; not taken | +0.641 | 0 | +0.153 | 0 | 0 | | |
+| 50 | shg_top | as 47, and again on the global routes | the same groups: skew 0.168 ns, clk_rdo 1.052 ns; not taken | +0.532 | 0 | +0.148 | 0 | 0 | | |
+| 51 | shg_top | as 47, and in the ECO stage on the routed extraction at 0.11 ns | the same groups: skew 0.138 ns, clk_rdo 0.993 ns; not taken | +0.582 | 0 | +0.106 | 0 | 0 | | |
+| 52 | shg_top | the ECO stage alone at 0.11 ns, both clocks | the same groups: skew 0.150 ns, clk_rdo 0.989 ns; not taken | +0.531 | 0 | +0.113 | 0 | 0 | | |
+| 53 | shg_top | as 47, and in the ECO stage at 0.08 ns | the same groups: skew 0.130 ns, clk_rdo 1.049 ns; not taken | +0.540 | 0 | +0.110 | 0 | 0 | | |
+| 54 | shg_top | clk_core alone, after the tree and in the ECO stage at 0.11, 0.09 and 0.10 ns | the same groups: skew 0.140, 0.128 and 0.130 ns; the core reset's path to u_partition3 at +0.074 ns; not taken | +0.074 | 0 | +0.109 | 0 | 0 | | |
+| 55 | shg_top | as 54, leaves whose registers start a path with under 0.7 ns of setup slack kept | the same groups: skew 0.173 to 0.192 ns; not taken | +0.123 | 0 | +0.109 | 0 | 0 | | |
+| 56 | shg_top | clk_core alone, the ECO stage alone at 0.11 ns | the same groups: skew 0.149 ns | +0.531 | 0 | +0.113 | 0 | 0 | | |
+| 57 | shg_top | as 56 at 0.09 ns | the same groups: skew 0.149 ns | +0.509 | 0 | +0.107 | 0 | 0 | | |
+| 58 | shg_top | as 56, with the latest leaves' drivers one size larger within 0.03 ns | the same groups: skew 0.145 ns; 1 clock pin at the limit in the flow's ECO timing | +0.529 | 0 | +0.124 | 0 | 0 | | |
+| 59 | shg_top | as 58 at 0.10 ns | the same groups: skew 0.148 ns | +0.511 | 0 | +0.106 | 0 | 0 | | |
+| 60 | shg_top | as 58 with the sizing within 0.05 ns | the same groups: skew 0.153 ns | +0.472 | 0 | +0.109 | 0 | 0 | | |
+| 61 | shg_top | as 58 in two ECO rounds, at 0.11, 0.10 and 0.12 ns | the same groups: skew 0.145, 0.136 and 0.171 ns; not taken | +0.454 | 0 | +0.105 | 0 | 0 | | |
+| 62 | shg_top | 37c2ef3 | GDS, clock leaves evened out in the ECO stage, whole sign-off with --record, SIGNOFF PASS (51.622 mW, skew 0.145 ns) | +0.529 | 0 | +0.124 | 0 | 0 | 12,522 | 223,980 |
 
-Runs 4, 5, 7 to 12 and 15 to 29 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
+Runs 4, 5, 7 to 12, 15 to 29, 33 to 35 and 38 to 62 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
@@ -68,3 +85,4 @@ Records of the runs that decided something:
 - [release_1.1.rst](release_1.1.rst): the release run of release 1.1 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 28 and 29)
 - [transition_limits.rst](transition_limits.rst): transition limits in the constraints, the long nets and what caused them, the earlier 0.75 ns trial, the spacing rule on the clock trunks, the clock gates among their sinks, and release 1.2 against release 1.1 (runs 30 to 42 and 45)
 - [release_1.2.rst](release_1.2.rst): the release run of release 1.2 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 43 and 44)
+- [shg_top/clock_spread.rst](shg_top/clock_spread.rst): the causes of the top's clock spread, the attempts at it, and the clock leaves evened out in the ECO stage on the routed extraction (runs 42, 45 to 62)
