@@ -178,10 +178,16 @@ proc write_eco_report {folder before after changes figures} {
     puts $report "$name $value"
   }
   write_items $report after $after
-  if {[eco_item_count $before] == 0} {
+  set changed 0
+  dict for {kind entries} $changes {
+    incr changed [llength $entries]
+  }
+  if {[eco_item_count $before] == 0 && $changed == 0} {
     puts $report "result nothing to fix, database written unchanged"
+  } elseif {[eco_item_count $before] == 0} {
+    puts $report "result no item to fix, $changed cells changed, [eco_item_count $after] items left"
   } else {
-    puts $report "result repaired, [eco_item_count $after] items left"
+    puts $report "result repaired, $changed cells changed, [eco_item_count $after] items left"
   }
   close $report
 
