@@ -1,7 +1,7 @@
 ECO stage on the routed layouts
 ===============================
 
-Both levels have an ECO stage between route and final. It reads the routed database and extracts it with the platform's rules. Because the kit's rules are nominal only, it then writes one SPEF for each corner with the capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast, resistance unchanged) and reads each with its corner. It counts hold at the fast corner, setup at the slow corner and the slew, capacitance and fanout violators. A repair round runs only when one of these is nonzero.
+Both levels have an ECO stage between route and final. It reads the routed database and extracts it with the platform's rules. Because the kit's rules are nominal only, it then writes one SPEF for each corner with the capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast, resistance unchanged) and reads each with its corner. It counts hold at the fast corner, setup at the slow corner and the slew, capacitance and fanout violators. A repair round runs only when one of these is nonzero. At the top a round now also runs in every build to even out the clk_core leaves, which resizes and inserts clock buffers, repairs setup and hold over the new edges and routes the changed nets again (run record Spread of the top's clock tree); the tables below are from before that step.
 
 On the release layouts of both levels nothing was found, and the stage wrote the database unchanged. The DEF of each ECO stage equals the route stage's byte for byte. The top was read with the partition's timing views characterized from the scaled SPEFs, which put its worst setup path on the core reset into the partitions (sign-off's timing group with the same views gives +0.416 ns on that path).
 

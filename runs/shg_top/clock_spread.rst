@@ -152,4 +152,6 @@ Every own check of ``make signoff`` passed on the same layouts, the top's start 
 
 The registers that now set the figure, at the slow corner: ``g_record[3].u_fifo.g_row[0].data[28]`` at 2.491 ns, on a leaf delayed by ``clkdelay5166``, whose buffer passed the latest leaf by about 0.02 ns, and ``g_count[0].u_count.segment[32]`` at 2.346 ns, behind the frame counter's gate and a two-level branch, which the ECO stage read just under 0.11 ns early. No offset between registers is deliberate. clk_rdo spreads over 0.127 ns, as in run 42.
 
+The same step in the partition's ECO stage (run 65) delayed 731 of its 772 leaves and sized 26 drivers, and brought the partition's spread only from 0.337 to 0.298 ns at slow, for 0.12 ns more insertion delay and 0.03 ns less setup slack. The partition's figure is set by a few leaves at each end, bank 0's read-gated ``read_counts`` at 1.710 ns and a free register behind a sg13g2_buf_16 trunk buffer at 1.373 ns, while 90% of its registers lie within 0.17 ns; a buffer on nearly every leaf only moves the whole tree later. It was not taken, and the partition keeps its layout.
+
 Not done: steps finer than a buffer, such as a smaller leaf driver (0.005 to 0.03 ns in a trial on the placed tree), were not tried in the flow; the tree builder's own balancing of gated branches was not changed.

@@ -8,7 +8,7 @@ Release 1.2. Both levels pass the whole sign-off, `shg_partition` and then `shg_
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 40 (`shg_partition`) and 62 (`shg_top`) of [runs/](runs/README.md), on the layouts that commit 37c2ef3 builds; the partition's layout is byte for byte that of release 1.2's first release run at d2d2082. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the release run of `make signoff` on a clean checkout of e905b86 (run record Release 1.2), which rebuilt both levels and reproduced the whole sign-off runs 40 and 62 of [runs/](runs/README.md) byte for byte. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
@@ -90,7 +90,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 ## Release 1.2
 
-The figures above are those of runs 40 and 62 on the layouts of commit 37c2ef3. The first release run of release 1.2, at d2d2082 (run record Release 1.2), reproduced runs 40 and 42 byte for byte; the top's ECO stage has since evened out its clock leaves (run record Spread of the top's clock tree). Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
+The figures above are those of the release run at commit e905b86 (run record Release 1.2), which reproduced the whole sign-off runs 40 and 62 byte for byte. Release 1.2 was first released at d2d2082; the top's ECO stage has since evened out its clock leaves (run record Spread of the top's clock tree), and the release run was made again. Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
 
 - Limits, in the func and shift constraints of both levels and derived in the specification (section Transition limits), with the figures of release 1.1 and 1.2 at the slow corner:
 
