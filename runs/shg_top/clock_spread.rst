@@ -99,7 +99,7 @@ The step taken
 
 The ECO stage, on the routed design and its extraction at the slow corner, first gives each clk_core leaf net that the clock reaches within 0.03 ns of the latest leaf a driver one size larger, up to three times, re-timing between steps on the same parasitics, since a resized driver keeps its net and wires. A driver keeps its size where the larger input would slow the edge on the net before it past 0.20 ns, a tenth under the clock-path limit. It then delays each leaf that the clock reaches at least 0.11 ns before the latest leaf by a buffer of the leaf driver's cell, placed at the driver, unless the leaf's registers start a path with less than 0.7 ns of setup slack. At the slow corner such a buffer added 0.10 to 0.12 ns behind an sg13g2_buf_2 and 0.13 to 0.14 ns behind an sg13g2_buf_4, so a leaf nearer the latest than that is left alone, and the spread cannot fall much below the step. The net from the driver to the new buffer is a trunk net and takes the double-spacing rule. The stage then repairs setup and hold over the new edges, legalizes only the new and resized cells, routes the changed nets again and extracts. Its report ``clock_balance.rpt`` lists each early leaf with its arrival, its driver, its registers' launch slack and what was done.
 
-On the release layout it sized 43 leaf drivers up and delayed 84 leaves; no leaf was kept for its launch slack. The figures from sign-off (run 62, a whole run with ``--record``) against run 42:
+On the release layout it took 43 steps of leaf-driver size up (a driver can take more than one), delayed 84 leaves, and with the repairs added 121 cells, resized 32 and routed 278 nets again; no leaf was kept for its launch slack. The figures from sign-off (run 62, a whole run with ``--record``) against run 42:
 
 .. list-table::
    :header-rows: 1
