@@ -74,23 +74,28 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 20 20 32
+   :widths: 14 10 18 16 12 30
 
    * - Clock
      - Pin
      - func
      - shift
+     - Duty cycle
      - Relation
    * - clk_core
      - west
      - 125 MHz (8.0 ns)
      - 25 MHz (40 ns)
+     - 50%
      - asynchronous to clk_rdo
    * - clk_rdo
      - east
      - 100 MHz (10.0 ns)
      - 25 MHz (40 ns)
+     - 50%
      - asynchronous to clk_core
+
+The block is timed with these waveforms, high for half the period. The figures of the Interface chapter hold at the func periods (Interface, section Resets).
 
 The port budgets count from the mean clock arrival at the top's registers, which is the reference of every port delay in the constraints. The chip must balance its clock so that the sorter's and the board's registers are clocked at that mean, and the block publishes its insertion delay, pin to mean arrival, for this. The partitions' registers are balanced to the same mean inside the block, and the partition's own insertion delay is the budget that the top's tree balances. Both clocks must run during every reset, because the reset handshake of the carry queue runs on them.
 

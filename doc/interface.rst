@@ -324,7 +324,7 @@ Each beat holds two 32-bit records, the first in bits 31:0. A tagged record hold
 
 A carry's mask bit c is set when counter c of that word passed 255 and wrapped. The board adds 256 to the bin of each set bit.
 
-A beat is one of: two tagged records, a tagged record and a null (in either half), or the two residual records of one word (counters 0 to 3 in bits 31:0). A tagged record and a residual never share a beat. A null is sent only when a tagged record would otherwise wait.
+A beat is one of: two tagged records, a tagged record and a null (in either half), or the two residual records of one word (counters 0 to 3 in bits 31:0). A tagged record and a residual never share a beat. A tagged record leaves beside a null when the readout side holds it alone and sees the carry queue empty, as soon as the output buffer has room.
 
 A frame on the stream is its carries, the header, 8,192 residual beats and eight trailer records. The residual beats follow the header's beat. They run over partitions 0 to 3, within each over banks 0 to 3, within each over words 0 to 511, so the bin of each counter follows from its position. The trailer records follow the last residual beat, in the order of count index 0 to 3, each low half first.
 
@@ -343,14 +343,14 @@ A frame on the stream is its carries, the header, 8,192 residual beats and eight
    * - 3
      - unknown words: kind 11, and configuration words with target 10 or 11, or with target 01 and a register index other than 0
 
-The counts are 48 bits wide and start again from zero after each trailer. A carry of the frame's events never leaves after that frame's header. The count of a bin in a frame is its residual plus 256 times the number of set mask bits for that bin in the carries that left since the previous frame's trailer.
+The counts are 48 bits wide and start again from zero after each trailer. A carry of the frame's events never leaves after that frame's header. The count of a bin in a frame is its residual plus 256 times the number of set mask bits for that bin in the carries that left since the previous frame's trailer, except in the first frame after a readout reset (section Resets).
 
 Order of lane words
 -------------------
 
 Lane words take effect in their order on the stream: lane 0 before lane 1 of one beat, and a beat before the next.
 
-- Configuration write and lookup. A table write is seen by every later event and by no earlier one, in both lanes. A quarter write is seen by every later event and by no earlier one.
+- Configuration write and lookup. A table write is seen by every later event and by no earlier one, in both lanes. A quarter write is seen by every later event and by no earlier one. The board writes the quarter only between a marker and the first event of the next frame. The header gives the quarter in force at the frame's marker.
 - Marker and event in one beat. An event in lane 1 behind a marker in lane 0 belongs to the next frame, and an event in lane 0 ahead of a marker in lane 1 belongs to the current frame.
 - Two markers close together. Each marker ends a frame, so a frame may be empty, in which case its residuals are all zero.
 - Configuration words and markers hold the stream. After such a word is taken, at most one more beat is taken before evt_ready falls. From a marker, evt_ready stays low until the frame's last trailer record has been written into the carry queue. While rdo_ready stays high, the readout gives one record per clk_rdo cycle, so a frame's 8,192 residual beats follow its header within 16,448 clk_rdo cycles. A dump moves 16,393 records (header, residuals and trailer) at that rate, and at most 256 of them can still wait in the queue when the trailer is written, so a frame holds evt_ready low for at least 16,137 clk_rdo cycles, about 161 us.
@@ -395,7 +395,7 @@ Requests on one resource
 Resets
 ------
 
-The two clocks run during every reset. Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. The minimum lengths below are long enough for the synchronizers and for the handshake that clears the carry queue.
+The two clocks run during every reset. Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain. The minimum lengths below are long enough for the synchronizers and for the handshake that clears the carry queue. The figures of the Interface chapter hold with clk_core at 8.0 ns and clk_rdo at 10.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ The two clocks run during every reset. Each reset is asserted asynchronously and
      - both of the above
      - as a core reset
 
-While rst_core_n is low, evt_ready is low. While rst_rdo_n is low, rdo_valid is low. After rst_core_n falls, rdo_valid falls within four clk_rdo cycles, and no beat is given until both sides are out of reset. Beats given before that are whole beats of records written before the reset.
+While rst_core_n is low, evt_ready is low. While rst_rdo_n is low, rdo_valid is low. After rst_core_n falls, rdo_valid falls within four clk_rdo cycles, and no beat is given until both sides are out of reset. Beats given before that are whole beats of records written before the reset. After either reset the board drops the frame whose records it was receiving, and the stream starts again with a tagged record.
 
 The carry queue is the only logic that both clocks use. A reset of one side must not move a pointer that the other side is still sampling, and must not clear the running side's registers asynchronously, so the queue is cleared by a stop and clear handshake:
 
@@ -425,7 +425,7 @@ The carry queue is the only logic that both clocks use. A reset of one side must
 
 Each side is therefore stopped before the other side's pointer moves, and no torn Gray value can be sampled.
 
-A readout reset alone stops the core side's writes into the carry queue while it lasts. Records in the queue are lost, and later records wait in the record path, so a long readout reset can fill it and lower evt_ready. If the core side sees the readout reset after it has written a frame's header into the queue and before it has written that frame's last trailer record, it still reads and clears every bank but discards that frame's remaining records up to and including the trailer, and clears the counts as after a trailer. The stream then starts again with a tagged record, the board sees the next frame's carries and header, and the counts of the cut frame are lost.
+A readout reset alone stops the core side's writes into the carry queue while it lasts. Records in the queue and up to seven records on the readout side are lost, 263 at most, and later records wait in the record path, so a long readout reset can fill it and lower evt_ready. If the core side sees the readout reset after it has written a frame's header into the queue and before it has written that frame's last trailer record, it still reads and clears every bank but discards that frame's remaining records up to and including the trailer, and clears the counts as after a trailer. The board then sees the next frame's carries and header, and the counts of the cut frame are lost. Only a frame whose marker was taken before the readout reset fell can be cut. Whether it is cut is free, and the frame numbers in the headers show which frames arrived. The first frame whose header arrives after a readout reset can lack carries written before the reset, so the board discards it.
 
 The first evt_valid beat after a core reset is taken at the first edge where evt_ready is high. The first beat after a readout reset is a complete beat.
 

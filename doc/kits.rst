@@ -269,7 +269,7 @@ The netlist takes and reads out the same beats, events, carries and nulls as the
 Read latency
 ~~~~~~~~~~~~
 
-The OpenRAM model registers its inputs at the rising edge, makes its output unknown 1 ns later and drives the read data 3 ns after the falling edge. Read data is therefore valid from half a period plus 3 ns after the read edge until 1 ns after the next rising edge, where the wrapper's capture flop takes it. The banks and tables read in clk_core, where the data arrives 7 ns after the read edge at 8 ns, 1 ns ahead of the capture. The queue reads in clk_rdo, where it arrives 8 ns after the read edge at 10 ns, 2 ns ahead. The kit's Liberty puts the data 0.38 to 0.53 ns after the falling edge, so the model is the tighter of the two. The netlist was run at other clk_core periods to check this margin.
+The OpenRAM model registers its inputs at the rising edge, makes its output unknown 1 ns later and drives the read data 3 ns after the falling edge. Read data is therefore valid from the clock's high time plus 3 ns after the read edge, half a period plus 3 ns at the 50% duty cycle, until 1 ns after the next rising edge, where the wrapper's capture flop takes it. The banks and tables read in clk_core, where the data arrives 7 ns after the read edge at 8 ns, 1 ns ahead of the capture. The queue reads in clk_rdo, where it arrives 8 ns after the read edge at 10 ns, 2 ns ahead. The kit's Liberty puts the data 0.38 to 0.53 ns after the falling edge, so the model is the tighter of the two. The sky130 reference therefore needs clk_core high for under 5 ns at 8 ns, and clk_rdo high for under 7 ns at 10 ns; at 5 ns the data would reach the capture flop on its clock edge, as at the 6.0 ns period below. The netlist was run at other clk_core periods to check this margin.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,7 @@ A beat taken on the event port enters a two-beat skid register at S0, where it i
 
 Without contention an event is merged six edges after it is taken, one cycle inside the specification's limit of seven. The spare cycle is kept for one more transport register in case placement needs it.
 
-Flow control acts only at S0 and at the partition inputs. Each partition keeps an input FIFO of ``INPUT_ROWS`` rows of two increments, bypassed when empty, and raises ``room`` while its free rows cover the beats that can still arrive. evt_ready is a flop. It is loaded high only when the four registered room flags are high, the frame controller is in its run state, initialization has ended, and the skid holds no marker or configuration word and has its second entry free. When such a word is taken at edge n, evt_ready falls at edge n+1. One more beat can still be taken at edge n+1, and the second skid entry holds it.
+Flow control acts only at S0 and at the partition inputs. Each partition keeps an input FIFO of ``INPUT_ROWS`` rows of two increments, bypassed when empty, and raises ``room`` while its free rows cover the beats that can still arrive. evt_ready is a flop. It is loaded high only when the four registered room flags are high, the frame controller is in its run state, initialization has ended, and the skid holds no marker or configuration word and has its second entry free. When such a word is taken at edge n, evt_ready falls at edge n+1. With every partition's room high it stays low for 1 cycle after a table write in lane 0 or an unknown configuration word, 2 cycles after a table write in lane 1 or two table writes in one beat, and at most 5 cycles after a control-register write, which waits until S1 to S3 are empty. One more beat can still be taken at edge n+1, and the second skid entry holds it.
 
 A configuration word leaves S0 alone, and the lane word behind it waits one cycle. Both table copies are then written at an edge with no lookup, and all later events see the new entry. A control-register write also waits at S0 until S1 to S3 are empty, because S3 reads the quarter index.
 
@@ -262,7 +262,7 @@ The carry queue is the one place where a reset of one domain meets logic still r
 
 S_C and S_R are registered in their own clocks before they cross, so no logic stands in front of a synchronizer. A synchronizer of the other side's reset is set to 1 by its own side's reset. A synchronizer of the other side's stopped state has no reset, because it must keep sampling while its own side is in reset, so a side clears its pointer only once it has seen the other side stopped, and always before its own stop ends. While stopped, the readout side lowers rdo_valid at its next edge and empties the output buffer and the packer, and the core side writes nothing into the queue, so records wait in the record FIFOs.
 
-A readout reset alone loses the records in the queue, and the records of a dump cannot be decoded once their header is lost. When the core side sees a readout reset after it has written a frame's header and before it has written that frame's last trailer record, it still reads and clears all banks but discards the records of the frame up to and including the trailer, and clears the frame's counts as after a trailer. The stream then starts again with a tagged record, and the board sees the next frame's carries and header.
+A readout reset alone loses the records in the queue and on the readout side (Interface, section Resets), and the records of a dump cannot be decoded once their header is lost. When the core side sees a readout reset after it has written a frame's header and before it has written that frame's last trailer record, it still reads and clears all banks but discards the records of the frame up to and including the trailer, and clears the frame's counts as after a trailer. The stream then starts again with a tagged record, and the board sees the next frame's carries and header.
 
 Modes and scan
 ~~~~~~~~~~~~~~
