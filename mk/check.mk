@@ -41,7 +41,7 @@ check-floorplan-partition:
 check-floorplan-top: $(CHECK_CHAINS)
 	$(call check_floorplan,top,$(CHECK_DEF_top),$(CHECK_BUILD)/top/report.txt)
 
-$(CHECK_CHAINS): $(CHECK_DEF_partition) scripts/check_floorplan.tcl
+$(CHECK_CHAINS): $(CHECK_DEF_partition) scripts/check_floorplan.tcl flow/lib/synchronizer.tcl
 	$(call check_floorplan,partition,$(CHECK_DEF_partition),$(CHECK_BUILD)/partition/report.txt,CHECK_CHAINS_OUT=$(CHECK_CHAINS),keep)
 	@test -s $@ || { echo "the partition's chains could not be traced"; exit 1; }
 

@@ -459,9 +459,11 @@ proc is_through {inst} {
   return [dict exists $::through_masters [[$inst getMaster] getName]]
 }
 
-# the first flop of shg_sync is its register named stage
+# the layout flow's own rule, so that the flow and the check cannot disagree
+source [file join $flow_dir .. lib synchronizer.tcl]
+
 proc is_first_stage {inst} {
-  return [regexp {(^|\.)stage(\$[^.]*)?$} [$inst getName]]
+  return [is_synchronizer_first_stage [$inst getName]]
 }
 
 proc output_nets {inst} {

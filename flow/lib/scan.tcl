@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] synchronizer.tcl]
+
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -149,7 +151,7 @@ proc remove_unread {net} {
   }
 }
 
-proc scan_stitch {block chains in_prefix out_prefix band first_stage_pattern report_file} {
+proc scan_stitch {block chains in_prefix out_prefix band report_file} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
@@ -168,7 +170,7 @@ proc scan_stitch {block chains in_prefix out_prefix band first_stage_pattern rep
     # a chain never ends on the first stage of a synchronizer
     set last [expr {[llength $chain] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {
-      if {![string match $first_stage_pattern [[lindex $chain $k] getName]]} {
+      if {![is_synchronizer_first_stage [[lindex $chain $k] getName]]} {
         break
       }
     }

@@ -1,7 +1,7 @@
 # chains of the top's own flops, numbered on from the partitions' chains
 # where synthesis left a buffer on the tied scan output, the buffer is kept and
 # takes the chain in place of the constant
-proc top_scan_stitch {block flops chain_numbers band first_stage_pattern report} {
+proc top_scan_stitch {block flops chain_numbers band report} {
   set located {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -27,7 +27,7 @@ proc top_scan_stitch {block flops chain_numbers band first_stage_pattern report}
     # a chain never ends on the first stage of a synchronizer
     set last [expr {[llength $chain] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {
-      if {![string match $first_stage_pattern [[lindex $chain $k] getName]]} {
+      if {![is_synchronizer_first_stage [[lindex $chain $k] getName]]} {
         break
       }
     }

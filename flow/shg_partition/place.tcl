@@ -3,7 +3,6 @@ source [file dirname [info script]]/setup.tcl
 set place_density 0.70
 set scan_chains 6
 set scan_band 30.0
-set synchronizer_first_stage {*sync*.stage*}
 
 file mkdir $build/place
 read_stage pdn
@@ -19,7 +18,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # scan order from a first placement
 global_placement -density $place_density
-scan_stitch $block $scan_chains scan_in scan_out $scan_band $synchronizer_first_stage $build/place/chains.rpt
+scan_stitch $block $scan_chains scan_in scan_out $scan_band $build/place/chains.rpt
 
 # port buffers
 # after the stitching, which moves the scan ports onto their chains

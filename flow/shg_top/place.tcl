@@ -22,8 +22,8 @@ proc scan_flops_of {clock} {
   return $flops
 }
 set report [open $out/scan_chains.rpt w]
-top_scan_stitch $block [scan_flops_of clk_core] $core_chains $scan_band $scan_first_stage $report
-top_scan_stitch $block [scan_flops_of clk_rdo] $rdo_chains $scan_band $scan_first_stage $report
+top_scan_stitch $block [scan_flops_of clk_core] $core_chains $scan_band $report
+top_scan_stitch $block [scan_flops_of clk_rdo] $rdo_chains $scan_band $report
 close $report
 
 # a tie cell beside each of its loads, since sign-off times the transitions of

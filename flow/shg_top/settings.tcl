@@ -21,7 +21,6 @@ set sram_strap_offset 4.0
 # placement
 set place_density 0.60
 set scan_band 30.24
-set scan_first_stage {*.stage$*}
 set port_buffer sg13g2_buf_2
 set core_chains {24 25 26}
 set rdo_chains {27}
