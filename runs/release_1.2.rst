@@ -1,7 +1,63 @@
 Release 1.2
 ===========
 
-Release 1.2 was first released at d2d2082 (runs 43 and 44, section First release run). The top's ECO stage has since evened out its clk_core leaves (commit 37c2ef3, run record Spread of the top's clock tree), and the release run was made again at e905b86, whose figures the README gives.
+Release 1.2 was first released at d2d2082 (runs 43 and 44, section First release run). The top's ECO stage has since evened out its clk_core leaves (commit 37c2ef3, run record Spread of the top's clock tree), and the release run was made again at e905b86 (runs 63 and 64). The flow and the floorplan check have since found a synchronizer's first stage by one rule (commit 08cae7e, run record Synchronizer first stages and the chains' ends), and the release run was made a third time at 08cae7e (runs 66 and 67), whose figures the README gives.
+
+Release run at 08cae7e
+----------------------
+
+The release run is ``make signoff THREADS=8`` on a clean clone of commit 08cae7e, with an empty home folder, the specification's lock beside the clone and a build folder of its own. It took 3,642 s and ended:
+
+.. code-block:: text
+
+   pass  synthesis              35 s  built
+   pass  layout-partition      129 s  result nothing to fix, database written unchanged
+   pass  layout-top             77 s  result no item to fix, 153 cells changed, 0 items left
+   pass  views                 103 s  built
+   pass  shg_partition        1128 s  SIGNOFF PASS shg_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pass  shg_top               973 s  SIGNOFF PASS shg_top: 31 passed; not applicable: frozen, rebuilt, faults
+   open  floorplan              10 s  open floorplan_top_utilization: 58.5% at the floorplan against the specification's 64%: the carry qu
+   pass  scan-shift              9 s  PASS partition, 6 chains; PASS top, 28 chains
+   pass  four-state             10 s  PASS rtl, 22 outputs; PASS synth, 22 outputs
+   pass  latency                 0 s  result PASS event latency: 6 cycles, at most 7
+   pass  credit                  1 s  result PASS record credits: round trip 5 cycles against 8 credits, 0 cycles stalled for a credit
+   pass  flat-timing            16 s  result PASS flat timing: no negative slack in either mode at either corner
+   pass  clock-slew             31 s  result PASS clock slew: every clock pin within its limit at every corner and mode
+   pass  slew-report            10 s  result PASS slew report: every level, mode and corner measured
+   pass  topmetal2               3 s  result PASS TopMetal2 spacing: no lines closer than 5 um over 50 um beside one wider than 5 um
+   pass  antenna               882 s  result PASS antenna: no marker in 31 rules
+   pass  ir-sum                  0 s  result PASS IR drop over both levels: worst rail 0.1222 % of 2 %
+   pass  power                   5 s  result PASS power breakdown of shg_top: 51.622 mW in 22870 instances, report 51.622 mW (-0.000 %)
+   pass  equivalence             8 s  2 proofs equivalent
+   pass  rtl-trees               0 s  result PASS rtl trees: one common tree, wrappers that differ only in their bodies
+   pass  sky130-netlist         32 s  4 runs pass
+   pass  hand-off              180 s  result PASS hand-off views: every view read back, standalone slack within tolerance of sign-off
+
+   22 passed, 0 failed
+
+Both whole runs (runs 66 and 67) compared their figures with ``runs/signoff.csv`` and passed with 30 and 31 checks, the lock, the power goals and the record included; their figures lines equal those of runs 63 and 64 (setup +0.74943 and +0.52851 ns, hold +0.069182 and +0.12399 ns, 10.009 and 51.622 mW). The final GDS files of both levels and the top's chain report are byte for byte those that the same machine built from the commit before 08cae7e. The floorplan check reports 24 synchronizer first stages at the top and none at a chain's end, and its only failed target, the top's start utilization, is listed in ``signoff/pending`` and shows as open.
+
+Release bars at 08cae7e
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, ``signoff run signoff/shg_partition.toml --release -j 8`` and then the same for ``shg_top`` ran in the same clone, on the same build, in 588 and 797 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 460 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS shg_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 430 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS shg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels pass the release bars, as at e905b86. The README's figures that were compared with this run, the sign-off figures, skew and insertion delay, flat timing, clock-tree transitions, IR drop, power and the hand-off views' gaps, are those of the release run at e905b86 below. ``make pin-tables signoff-figures`` in the clone rewrote the generated tables of the integration notes without a change.
 
 Release run at e905b86
 ----------------------

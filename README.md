@@ -8,7 +8,7 @@ Release 1.2. Both levels pass the whole sign-off, `shg_partition` and then `shg_
 
 ## Targets and results
 
-Figures come from the release run of `make signoff` on a clean checkout of e905b86 (run record Release 1.2), which rebuilt both levels and reproduced the whole sign-off runs 40 and 62 of [runs/](runs/README.md) byte for byte. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
+Figures come from the release run of `make signoff` on a clean checkout of 08cae7e (run record Release 1.2), which rebuilt both levels, ran the whole sign-off at each (runs 66 and 67 of [runs/](runs/README.md)) and reproduced the figures that runs 40 and 62 recorded. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates and the 3% uncertainty, hold at the fast corner, both on extracted parasitics.
 
 | Target | Specification | shg_partition | shg_top | Run or check |
 |---|---|---|---|---|
@@ -90,7 +90,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 ## Release 1.2
 
-The figures above are those of the release run at commit e905b86 (run record Release 1.2), which reproduced the whole sign-off runs 40 and 62 byte for byte. Release 1.2 was first released at d2d2082; the top's ECO stage has since evened out its clock leaves (run record Spread of the top's clock tree), and the release run was made again. Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
+The figures above are those of the release run at commit 08cae7e (run record Release 1.2), which reproduced the figures of the whole sign-off runs 40 and 62. Release 1.2 was first released at d2d2082; the top's ECO stage has since evened out its clock leaves (run record Spread of the top's clock tree), the layout flow and the floorplan check now find a synchronizer's first stage by one rule, which left the chains and both layouts unchanged (run record Synchronizer first stages and the chains' ends), and the release run was made again. Release 1.2 sets transition limits in the constraints of both levels, puts the router's double-spacing rule on every trunk clock net, and brings clk_rdo's insertion delay back to release 1.0's.
 
 - Limits, in the func and shift constraints of both levels and derived in the specification (section Transition limits), with the figures of release 1.1 and 1.2 at the slow corner:
 

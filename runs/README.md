@@ -69,8 +69,10 @@ One row for each layout run of a level. Setup slack is at the slow corner (1.08 
 | 63 | shg_partition | e905b86 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.749 | 0 | +0.069 | 0 | 0 | 35,863 | 554,404 |
 | 64 | shg_top | e905b86 | release run of make signoff from a clean clone, whole sign-off compared with the record, SIGNOFF PASS | +0.529 | 0 | +0.124 | 0 | 0 | 12,522 | 223,980 |
 | 65 | shg_partition | 02b72eb with the clock leaves evened out in its ECO stage as at the top | GDS, sign-off clocks, slack and electrical groups: skew 0.298 ns, 731 leaves delayed, insertion 1.672 ns at slow; not taken | +0.720 | 0 | +0.111 | 0 | 0 | | |
+| 66 | shg_partition | 08cae7e | release run of make signoff from a clean clone, rebuilt with one first-stage rule, whole sign-off compared with the record, SIGNOFF PASS | +0.749 | 0 | +0.069 | 0 | 0 | 35,863 | 554,404 |
+| 67 | shg_top | 08cae7e | release run of make signoff from a clean clone, rebuilt with one first-stage rule (chains unchanged), whole sign-off compared with the record, SIGNOFF PASS | +0.529 | 0 | +0.124 | 0 | 0 | 12,522 | 223,980 |
 
-Runs 4, 5, 7 to 12, 15 to 29, 33 to 35 and 38 to 65 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
+Runs 4, 5, 7 to 12, 15 to 29, 33 to 35 and 38 to 67 give the sign-off command's slack (setup at the slow corner, hold at the fast one, in both modes); runs 1 to 3, 13 and 14 give the flow's own reports at the stage reached. Overflow in run 13 is what global routing left after hold repair.
 
 Records of the runs that decided something:
 
@@ -87,5 +89,6 @@ Records of the runs that decided something:
 - [release_1.0.rst](release_1.0.rst): the release run of `make signoff` from a clean clone, its closing lines, the release bars of the sign-off command, and its figures against the README (runs 17 and 18)
 - [release_1.1.rst](release_1.1.rst): the release run of release 1.1 from a clean clone, its closing lines, the release bars, and its figures against the README (runs 28 and 29)
 - [transition_limits.rst](transition_limits.rst): transition limits in the constraints, the long nets and what caused them, the earlier 0.75 ns trial, the spacing rule on the clock trunks, the clock gates among their sinks, and release 1.2 against release 1.1 (runs 30 to 42 and 45)
-- [release_1.2.rst](release_1.2.rst): the release runs of release 1.2 from a clean clone, at d2d2082 and again at e905b86 after the top's clock leaves were evened out, their closing lines, the release bars, and their figures against the README (runs 43, 44, 63 and 64)
+- [release_1.2.rst](release_1.2.rst): the release runs of release 1.2 from a clean clone, at d2d2082, at e905b86 after the top's clock leaves were evened out and at 08cae7e after the first-stage rule was made one, their closing lines, the release bars, and their figures against the README (runs 43, 44, 63, 64, 66 and 67)
 - [shg_top/clock_spread.rst](shg_top/clock_spread.rst): the causes of the top's clock spread, the attempts at it, and the clock leaves evened out in the ECO stage on the routed extraction (runs 42, 45 to 62 and 65)
+- [shg_top/scan_first_stages.rst](shg_top/scan_first_stages.rst): the rule by which the layout flow and the floorplan check find a synchronizer's first stage, made one, and the rebuild that left the chains unchanged (runs 66 and 67)
