@@ -59,6 +59,8 @@ After the release run, ``signoff run signoff/shg_partition.toml --release -j 8``
 
 Both levels pass the release bars, as at e905b86. The README's figures that were compared with this run, the sign-off figures, skew and insertion delay, flat timing, clock-tree transitions, IR drop, power and the hand-off views' gaps, are those of the release run at e905b86 below. ``make pin-tables signoff-figures`` in the clone rewrote the generated tables of the integration notes without a change.
 
+``.ci/run`` on a clean clone of 571d60f, which adds only these records to 08cae7e, passed 20 steps and failed none in 2,504 s, with the floorplan step open on its pending row.
+
 Release run at e905b86
 ----------------------
 
