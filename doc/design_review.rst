@@ -13,7 +13,7 @@ The plan was reviewed before design work, and its later changes again, each time
      - Covered by
    * - R1. A beat holds a table write in one lane and an event in the other. That needs a write and a lookup of one single-port table copy at one edge, and the stall-free S1 leaves no free edge, so one lane maps with the old entry or the two copies disagree from then on.
      - serious
-     - Accepted. A configuration word leaves S0 alone and the lane word behind it waits one cycle, so both copies are written at an edge with no lookup. A control-register write waits at S0 until S1 to S3 are empty.
+     - Accepted. A configuration word leaves S0 alone and the lane word behind it waits one cycle, so both copies are written at an edge with no lookup. A configuration word of target 01 waits longer at S0, as the specification gives in section Data flow and pipeline.
      - run workload
    * - R2. The FIFO head hits an entry in the cycle that the drain takes it, and the increment goes into an entry that has just left with the old counts. With two events per cycle on one counter, a quarter of the hot bin is lost.
      - serious

@@ -71,9 +71,9 @@ A beat taken on the event port enters a two-beat skid register at S0, where it i
 
 Without contention an event is merged six edges after it is taken, one cycle inside the specification's limit of seven. The spare cycle is kept for one more transport register in case placement needs it.
 
-Flow control acts only at S0 and at the partition inputs. Each partition keeps an input FIFO of ``INPUT_ROWS`` rows of two increments, bypassed when empty, and raises ``room`` while its free rows cover the beats that can still arrive. evt_ready is a flop. It is loaded high only when the four registered room flags are high, the frame controller is in its run state, initialization has ended, and the skid holds no marker or configuration word and has its second entry free. When such a word is taken at edge n, evt_ready falls at edge n+1. With every partition's room high it stays low for 1 cycle after a table write in lane 0 or an unknown configuration word, 2 cycles after a table write in lane 1 or two table writes in one beat, and at most 5 cycles after a control-register write, which waits until S1 to S3 are empty. One more beat can still be taken at edge n+1, and the second skid entry holds it.
+Flow control acts only at S0 and at the partition inputs. Each partition keeps an input FIFO of ``INPUT_ROWS`` rows of two increments, bypassed when empty, and raises ``room`` while its free rows cover the beats that can still arrive. evt_ready is a flop. It is loaded high only when the four registered room flags are high, the frame controller is in its run state, initialization has ended, and the skid holds no marker or configuration word and has its second entry free. When such a word is taken at edge n, evt_ready falls at edge n+1. One more beat can still be taken at edge n+1, and the second skid entry holds it. With every partition's room high, a beat with a configuration word and no marker keeps evt_ready low for 2 cycles when lane 1 holds a configuration word behind a kept word in lane 0, and for 1 cycle otherwise, to which the wait of a word of target 01 below adds up to 3 cycles, so 5 cycles is the most. These figures hold when the beat taken at edge n+1, if any, holds only events or words of kind 11; a configuration word in that beat keeps evt_ready low longer.
 
-A configuration word leaves S0 alone, and the lane word behind it waits one cycle. Both table copies are then written at an edge with no lookup, and all later events see the new entry. A control-register write also waits at S0 until S1 to S3 are empty, because S3 reads the quarter index.
+A configuration word leaves S0 alone, and the lane word behind it waits one cycle. Both table copies are then written at an edge with no lookup, and all later events see the new entry. A configuration word of target 01, whatever its register index, also waits at S0 until S1 to S3 are empty, an event in lane 0 of its own beat included, because S3 reads the quarter index, which register 0 holds; S0 decides this wait on the target alone.
 
 Mapping
 -------
